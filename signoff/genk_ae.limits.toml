@@ -1,0 +1,125 @@
+# ---------------------------------------------------------------------------
+# genk_ae.limits.toml : Genk-AE sign-off limits
+# ---------------------------------------------------------------------------
+
+kind = "block"
+kit  = "asap7"
+
+# Ceiling at twice the planned 50,000 placed cells
+cells = 100000
+
+# ---------------------------------------------------------------------------
+# Limits
+# ---------------------------------------------------------------------------
+
+[limits]
+ir_drop_pct = 2.0
+
+# Longest bound on a crossing or an asynchronous input, one core period
+[timing]
+max_delay_ns = 0.903
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# Macro power for IR analysis (estimates from the specification)
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeram7_256x32 = 1.0 }
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 0.903
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = ["pclk"]
+modes          = ["func"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = ["clk", "pclk"]
+modes          = ["shift"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# ---------------------------------------------------------------------------
+# Port budgets, functional mode
+# ---------------------------------------------------------------------------
+
+# Capture port, both directions
+[[timing.port]]
+name      = ["cap_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.361]
+output_ns = [0.0, 0.361]
+
+# Tap port, both directions
+[[timing.port]]
+name      = ["tap_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.407]
+output_ns = [0.0, 0.407]
+
+# Pass-through, west inputs and east outputs
+[[timing.port]]
+name      = ["pt_in_*", "pt_out_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.452]
+output_ns = [0.0, 0.452]
+
+# APB on pclk
+[[timing.port]]
+name      = ["paddr", "psel", "penable", "pwrite", "pwdata", "pstrb", "pprot", "prdata", "pready", "pslverr"]
+modes     = ["func"]
+input_ns  = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+# Any other timed port in functional mode
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.452]
+output_ns = [0.0, 0.452]
+
+# ---------------------------------------------------------------------------
+# Port budgets, scan shift
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ---------------------------------------------------------------------------
+# Drivers and loads, every port
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# ---------------------------------------------------------------------------
+# Throughput, from the workload run
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_analysis_cycles"
+max    = 1024
+
+[[goal]]
+figure = "bench_round_cycles"
+max    = 8800
+
+[[goal]]
+figure = "bench_latency_cycles"
+max    = 1100
