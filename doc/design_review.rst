@@ -1,0 +1,131 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : findings of the plan reviews and their fixes
+.. ---------------------------------------------------------------------------
+
+=====================
+Genk-AE Design Review
+=====================
+
+1. Findings
+===========
+
+The plan was reviewed twice against the requirements, by working concrete
+cases through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below held for the plan and was fixed in it. Testbench
+runs are named as in tb/README.rst, and sign-off items as ``signoff`` reports
+them.
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With h = (10, 2, 1), z[0] = 20 and d[0] = +3, out-of-burst decisions cleared to code 0 (level -3) gave e[0] = -1 instead of -10, and columns 0 and 23 added products at the burst edges
+     - moderate
+     - An inside-burst flag for each symbol and a zero leg in every error and column select
+     - Run ``edges``, and every bit-exact run
+   * - R2
+     - One lane back to back: the next burst's state reads passed the previous update's writes, so index 0 lost one update
+     - moderate
+     - The update reads each state just before it writes it. Only h0 to h2 are read early, and for the same lane only after the update has written them
+     - Run ``same_lane``
+   * - R3
+     - Lane 0 then lane 1 with no gap: the timing and metric sums finish two cycles after the columns, so one copy cycle mixed lanes
+     - minor
+     - A last-beat flag and the lane travel with every beat, and each accumulator copies on its own flag
+     - Runs ``workload`` and ``backpressure``
+   * - R4
+     - An APB access waits behind an update, presetn pulses, and the old access's late acknowledge completes the first new access
+     - serious
+     - The core side copies the access on first sight, drops it without acknowledge on the synchronized APB reset, and takes requests only from idle
+     - Run ``apb_reset``
+   * - R5
+     - rst_n falls 50 ps before an edge with a tap transfer pending, so tap_addr resets while tap_valid stays high
+     - serious
+     - Reset is asserted and released on a clock edge by two plain flops, so its distribution is a timed path
+     - Run ``core_reset``, and sign-off timing of the reset in both modes (not yet run)
+   * - R6
+     - tap_ready low for 2,000 cycles: the next snapshot overwrote an update in progress
+     - serious
+     - A copy waits for a free snapshot slot, the reader stops at the next burst's end, and requests go out only for a free half
+     - Run ``backpressure``
+   * - R7
+     - One lane back to back with brief back-pressure, and an APB write to a state under update, which was lost
+     - serious
+     - As R2, and an APB access to a state of the lane under update waits for the update's last write
+     - Run ``same_lane``
+   * - R8
+     - Lane 1 stalls after word 299 and times out, and the late words and the next burst were framed as one burst from then on
+     - serious
+     - ``cap_first`` marks word 0, and a burst opens only on it
+     - Runs ``framing`` and ``core_reset``
+   * - R9
+     - A 100-cycle core reset stopped the neighbour's transmit data
+     - moderate
+     - The pass-through has no reset and no clock gate
+     - Run ``core_reset``
+   * - R10
+     - rst_n low for 1 ns is missed by pclk about one time in three, and the pending access then runs on the default registers
+     - moderate
+     - The core reset is held 16 clk cycles after release, and the core side takes a request only after it has seen the request low
+     - Run ``short_core_reset``
+   * - R11
+     - SRAM input hold at FF is short by 17 to 22 ps on up to 762 pins
+     - moderate
+     - SRAM clock pins on their own branch 40 to 50 ps early, and a repair budget of 7,000 cells
+     - Sign-off hold at the fast corner on the routed block (not yet run)
+   * - R12
+     - Pass-through port segments were stated as 380 ps, but 903 - 452 - 27 leaves 424 ps before clock-to-output and derates
+     - minor
+     - Restated as about 300 ps, with stage 2 within 150 um of the east edge
+     - Sign-off setup of the pass-through ports at SS (not yet run)
+
+The second review found the cases listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Residual ISI of +2 d[n-5] gives a lag-5 sum of about +81,920. Adding it to the FFE tap increases the ISI, and bit-exact tests cannot see it
+     - serious
+     - The FFE and phase values at the tap port are defined as corrections that the lane subtracts. The cursors are used as they are
+     - Closed-loop model test (tests/test_closed_loop.py)
+   * - S2
+     - A burst dropped after 200 words left 3,200 symbols of sums in the accumulators for the next lane
+     - serious
+     - An abort marker follows the dropped burst's last beat and clears every accumulator, pending copy and window without a snapshot
+     - Run ``framing``
+   * - S3
+     - tap_ready held low during lane 5's update and an APB read of a lane 5 state: PREADY stays low and the bus locks
+     - serious
+     - The store access wait is bounded at 2,048 clk cycles, then ends with PSLVERR and no effect
+     - Run ``tap_stall``
+   * - S4
+     - The coefficient store holds random data after power-up, and nothing said so
+     - moderate
+     - The store is kept through core reset, and software writes every used state before it enables the engine
+     - Every run, since the SRAM models start with random contents
+   * - S5
+     - cap_req had no defined end. A pulse missed by a busy lane side, or a lane reset, hung all eight lanes
+     - serious
+     - cap_req holds until the matching cap_first is accepted, and a request times out after TIMEOUT cycles and moves to the next lane
+     - Run ``framing``
+   * - S6
+     - h0 to h2 were sampled at the request in one section and at the burst start in another, so an APB write between the two gave two results
+     - moderate
+     - One sampling point: h is read when the burst has opened, just before its analysis. A write before cap_first is used, one after the first tap is not, and in between the order is free
+     - Run ``h_gap``

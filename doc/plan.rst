@@ -1,0 +1,443 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst : Genk-AE specification, floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+=====================================
+Genk-AE Background Adaptation Engine
+=====================================
+
+1. Design
+=========
+
+Genk-AE (``genk_ae``) is the background adaptation engine of a 106.25 Gb/s
+PAM4 octal receiver macro. One engine serves the eight lanes of its macro. It
+asks the lane side for a snapshot of one lane at a time, replays it as bursts
+of 8,192 symbols, measures the error of the lane's Viterbi detector against
+the lane's current channel estimate, correlates that error with the decisions
+and with the slope of the samples, and returns updated FFE taps, MLSE cursors
+and a sampling-phase correction to the lane. Adaptation drives down the mean
+squared branch-metric error of each lane.
+
+Beside this, 384 bits of transmit data and 4 valids for four lanes of the
+adjacent macro cross the block from west to east through exactly two register
+stages.
+
+The block is hardened flat on ASAP7 at 1.107 GHz (the 53.125 GBd symbol rate
+divided by 48), with about 50,000 placed cells and nine SRAM macros. It is
+closed at SS, 0.63 V, 100 C.
+
+1.1 Sizing parameter
+--------------------
+
+The number of correlator columns is the parameter ``LAGS``. Column ``j``
+covers lag ``j - 4``, so the planned 24 columns cover lags -4 to +19. The tap
+address is ``{lane, index}`` with a 5-bit index, which gives 32 entries a
+lane. Index 31 holds the sampling phase, so ``LAGS`` can be set from 16 to 31.
+The requirements accept 32 columns after trial synthesis, but 32 columns and
+the phase would need 33 entries a lane. This specification therefore stops the
+parameter at 31. Throughput does not depend on ``LAGS``.
+
+2. Data flow and units
+======================
+
+A burst moves through the block as follows. The capture writer stores the 512
+words of a burst, 16 symbols a word, in one half of the sample and decision
+banks. The reader streams that half back at 8 symbols a cycle, one beat a
+cycle, starting as soon as the words it needs are written and never passing
+the write pointer. The error generator computes 8 errors a beat. The errors,
+three times the errors and the decision window are broadcast to every
+correlator column and to the timing and metric accumulators. Flags for the
+first and last beat of a burst, an abort marker and the lane number travel
+with every beat, so that each accumulator copies its sum to its snapshot and
+clears when the last beat reaches it. The update unit turns the snapshot into
+new states, writes them to the coefficient store and sends them to the lane
+over the tap port.
+
+The units are listed in the following table. Each is one module in one file.
+
+=====================  =====================================================  ==========
+Module                 Function                                               Clock
+=====================  =====================================================  ==========
+genk_ae                Top level, instances and wiring                        both
+ae_capture             Capture registers, requests, burst framing, halves     clk
+ae_reader              Bank arbitration, streaming reads, symbol window       clk
+ae_errgen              Error for 8 symbols a beat, 3e and sample slope        clk
+ae_corr_array          Broadcast registers, snapshot control                  clk
+ae_corr_column         One lag: 8 products into a 24-bit accumulator          clk
+ae_timing_corr         Sum of e(z[n+1] - z[n-1]) into 32 bits                 clk
+ae_metric              Sum of e squared into 32 bits, kept per lane           clk
+ae_update              Read-modify-write of each state, rounding, taps        clk
+ae_coef_store          Coefficient store and its port arbiter                 clk
+ae_tap_port            Valid/ready output register for tap transfers          clk
+ae_regs                Register file, counters, store access                  clk
+ae_apb_bridge          APB4 slave and handshake into the core domain          pclk, clk
+ae_passthru            Two register stages for 388 bits                       clk
+ae_sram_wide           Wrapper of fakeram_256x128                             clk
+ae_sram_narrow         Wrapper of fakeram7_256x32                             clk
+ae_clock_gate          Wrapper of the ICG cell                                any
+ae_sync                Two-flop synchronizer                                  any
+ae_reset_sync          Reset synchronizer                                     any
+=====================  =====================================================  ==========
+
+2.1 Beat window
+---------------
+
+Beat ``b`` of a burst (0 to 1,023) holds symbols ``8b`` to ``8b+7``. The reader
+issues with each beat the decisions of symbols ``8b-(LAGS-5)`` to ``8b+11``
+and the samples of symbols ``8b-1`` to ``8b+8``. Each decision carries an
+inside-burst flag. Samples outside the burst are zero. The look-ahead comes
+from the reader's two-word prefetch, and the history from its own registers of
+earlier beats, which clear when a burst starts. No flush beat is needed, so a
+burst's first beat may follow the previous burst's last beat in the next cycle.
+
+2.2 Snapshot hand-off
+---------------------
+
+The columns share one snapshot slot and the timing correlator has another. A
+slot is free when it is not loaded and the update unit is idle. When the last
+beat of a burst reaches an accumulator whose slot is busy, the accumulator
+keeps its final sum and copies it when the slot frees. The reader issues the
+first beat of a new burst only when the previous burst's column sums have been
+copied, or when the slot is free. With tap back-pressure the reader therefore
+stops at the end of the following burst until the update is done, and no
+burst is lost. The metric has no slot, because it writes its result into the
+lane's metric register at once.
+
+A burst that is dropped after its analysis has started (section 3.3 of the
+interface specification) is followed by an abort marker. The marker clears
+every accumulator, pending copy and window without a snapshot, so a dropped
+burst leaves no trace.
+
+3. Arithmetic
+=============
+
+The symbol format and the arithmetic are fixed here, so that the reference
+model, the RTL and the testbench agree.
+
+3.1 Symbols
+-----------
+
+Symbol ``i`` of a capture word (``i = 0`` is the oldest) occupies
+``cap_data[10i+9:10i]``. Bits 7:0 hold the sample ``z`` (two's complement) and
+bits 9:8 the decision code ``c``. The code gives the PAM4 level ``2c - 3``, so
+code 0 is -3 and code 3 is +3. A decision or sample outside the 8,192 symbols of
+the burst counts as zero, so every sum runs over all 8,192 symbols of the burst
+and nothing else.
+
+3.2 Error
+---------
+
+The taps ``h0``, ``h1`` and ``h2`` are the rounded top 10 bits of the lane's
+states at lags 0, 1 and 2 (indices 4, 5 and 6), with two fraction bits. They are
+read from the store when the burst's analysis starts (section 4.3). With ``H``
+the signed 10-bit integers and ``L`` the levels, the error is computed exactly
+in quarter units and then floored and saturated::
+
+   q    = 4 z[n] - (H0 L(d[n]) + H1 L(d[n-1]) + H2 L(d[n-2]))
+   e[n] = min(255, max(-256, floor(q / 4)))
+
+The error generator precomputes plus and minus ``H`` and ``3H`` for the burst,
+so each product is a select with a zero leg.
+
+3.3 Correlators
+---------------
+
+Column ``j`` adds ``e[n] L(d[n-j+4])`` over all ``n`` of the burst into a 24-bit
+signed accumulator. It cannot overflow in one burst, because
+8,192 x 256 x 3 = 6,291,456 < 2^23. The timing correlator adds
+``e[n] (z[n+1] - z[n-1])`` and the metric adds ``e[n]^2``, both in 32 bits. The
+largest sums are 8,192 x 256 x 255 and 8,192 x 65,536, both below 2^31.
+
+3.4 Update and tap values
+-------------------------
+
+For each index whose lag-mask bit is set, in index order, the update computes::
+
+   state = sat24(state + (acc >>> step))
+
+with ``acc`` the column's sum and ``step`` the cursor step for indices 4 to 6
+(lags 0 to 2) or the FFE step for the other columns. Index 31, the sampling
+phase, takes the timing sum and the phase step, and its sum is formed at full
+width before saturation to 24 bits. The tap value is ``state[23:14]`` rounded
+half up from ``state[13]`` and saturated at +511.
+
+The lane applies the values as follows, so that the update drives the squared
+error down. The cursors (indices 4 to 6) are the channel estimate itself, since
+``h`` enters the error with a minus sign and the correlation is the negative
+gradient. For the FFE taps and the phase, the error grows with the tap, so the
+lane subtracts the value from its FFE tap and from its sampling phase. The
+values at the tap port are therefore corrections to be subtracted for every
+index other than 4 to 6.
+
+4. Memories
+===========
+
+The nine macros are the kit's SRAM models. They are listed in the following
+table.
+
+============================  ================  =============  ==================================
+Instance                      Macro             Size (um)      Content
+============================  ================  =============  ==================================
+g_bank[0:3].u_sample_bank     fakeram_256x128   16.72 x 84.00  16 samples a word
+g_bank[0:3].u_decision_bank   fakeram7_256x32   8.36 x 42.00   16 decisions a word, same address
+u_coef_store.u_ram            fakeram7_256x32   8.36 x 42.00   24-bit states at {lane, index}
+============================  ================  =============  ==================================
+
+4.1 Banking
+-----------
+
+Capture word ``w`` of a burst in half ``h`` goes to bank ``w[1:0]`` at row
+``{h, w[8:2]}``. When the lane side sends back to back, each bank is written
+once every 4 cycles and read once every 8. The macros are single-port, so a
+write and a read can meet on one bank in one cycle. The write wins and the read
+is issued in the next cycle, because the capture port cannot stall. The
+reader's two-word prefetch covers that cycle, so it still delivers one beat a
+cycle.
+
+4.2 Read path
+-------------
+
+The reader registers each bank's enable and address. The macro samples them at
+the next edge and drives its output 218 ps later (typical). One AND-OR stage
+per bank pair selects the word into the read data register at the edge after.
+
+4.3 Coefficient store
+---------------------
+
+The store is shared by three requesters in fixed priority order.
+
+1. The update unit. It reads each state and writes the new value before it
+   moves to the next index, so its read-modify-write is never split.
+2. The reads of the next burst's ``h0`` to ``h2``. They are made when the
+   burst has opened and the reader is about to start it. A read for lane ``L``
+   waits while a burst of lane ``L`` has not yet been copied to the snapshot,
+   or while the update of lane ``L`` has not yet passed index 6. A burst of the
+   lane just analyzed therefore uses its updated cursors, at the cost of a
+   short wait before its analysis.
+3. APB accesses through the register file. An access to a state of the lane
+   under update waits until that update's last write, so no APB write is lost.
+   The wait is bounded at 2,048 ``clk`` cycles, after which the access ends
+   with PSLVERR and no effect, so that a lane whose tap port is stalled cannot
+   lock the APB bus.
+
+Core reset keeps the store's contents. The macro powers up with unknown
+contents, so software must write every state that it enables before it sets
+the enable bit.
+
+4.4 Simulation models
+---------------------
+
+The macro models have typical timing only, so sign-off derates them by 10%
+and every figure that rests on them is an estimate. They have no GDS and are
+black boxes to DRC and LVS. The kit's simulation models OR each write into the
+old word and read X while the macro is not enabled, so the project's own
+simulations use models of their own (tb/models), which replace the word on a
+write, hold the output while not enabled and start with random contents.
+
+5. Clocks, resets and modes
+===========================
+
+The clocks are listed in the following table.
+
+=====  ========  ========  ================================================
+Clock  func      shift     Domain
+=====  ========  ========  ================================================
+clk    0.903 ns  5.0 ns    Everything but the APB side of the bridge
+pclk   5.0 ns    5.0 ns    APB side of ae_apb_bridge
+=====  ========  ========  ================================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
+modes. The two clocks are asynchronous. The only crossings are the bridge's
+four-phase request and acknowledge, the data that they qualify, the raw reset
+inputs and the reset status of each domain as seen by the other. Every
+crossing passes a two-flop synchronizer (``ae_sync``) or is data held stable
+by a synchronized qualifier, and each crossing path is bounded by one ``clk``
+period.
+
+5.1 Resets
+----------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each goes
+through ``ae_reset_sync``, two plain flip-flops in its own domain, so reset is
+both asserted and released on a clock edge and its distribution is a timed
+path. No register has an asynchronous reset, because no ASAP7 scan flop has
+one. The core reset is held for at least 16 ``clk`` cycles after the
+synchronizer releases, so the APB side always sees it. What a reset of one
+domain alone does is specified in section 7 of the interface specification.
+
+5.2 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` (``scan_en`` = 1) both clocks
+run at 5.0 ns, every clock gate is open, and sixteen scan chains run from
+``scan_in`` to ``scan_out``. Every register is scanned, the synchronizers'
+included. The ``pclk`` registers form a chain of their own, and no chain ends
+on the first stage of a synchronizer.
+
+5.3 Clock gating
+----------------
+
+Register groups of eight bits or more with a common enable are clocked through
+``ae_clock_gate``, with the synchronous reset folded into the enable. The
+pass-through has no clock gate and no reset, so it never stops.
+
+6. Register map
+===============
+
+The register map, with every field and default, is given in section 5 of the
+interface specification.
+
+7. Timing plan
+==============
+
+7.1 Margins
+-----------
+
+The period is 903 ps. After 27 ps of setup uncertainty and 5% derating of
+cells and nets, a register-to-register path has about 800 ps. The main paths
+are planned as follows.
+
+=====================  =========================================================
+Path                   Plan
+=====================  =========================================================
+SRAM read              218 ps + 10% from the macro, one AND-OR stage a bank
+                       pair, into a register
+Error generator        selects of precomputed +-H and +-3H, sum and subtraction
+                       in one stage, floor and saturation in a second
+Broadcast              e, 3e and the window registered again for each group of
+                       about six columns
+Column                 8 selects of 0, +-e or +-3e and an adder tree in one
+                       stage; the accumulator loop is one 24-bit adder
+Timing and metric      9 x 9 products in two stages, then a tree and a 32-bit
+                       accumulator
+Update                 shift, saturating add and rounding in two stages
+Pass-through           pin to stage 1 and stage 2 to pin have about 300 ps each
+SRAM inputs            50 ps of hold at every corner, met by clocking the
+                       macros early (section 8.5)
+=====================  =========================================================
+
+7.2 Port budgets
+----------------
+
+The external delays below count from the mean clock arrival at the registers.
+In ``shift`` every port has 2.0 ns each way.
+
+=================  ==============================================  =========
+Interface          Ports                                           Budget
+=================  ==============================================  =========
+Capture            cap_*                                           361 ps
+Tap                tap_*                                           407 ps
+Pass-through       pt_in_*, pt_out_*                               452 ps
+APB                paddr ... pslverr, on pclk                      2.25 ns
+=================  ==============================================  =========
+
+For the pass-through, 903 - 452 - 27 leaves 424 ps for each port segment, of
+which clock-to-output, derates and the allowed port-register offset leave
+about 300 ps for wire and buffers.
+
+7.3 Throughput
+--------------
+
+One burst of 8,192 symbols is analyzed in 1,024 beats. The request for the
+next burst goes out when the current analysis has ``REQ_LEAD`` beats left, so
+the next burst's words arrive while the current one ends and its first beat
+follows the current one's last. Eight lanes then take 8 x 1,024 = 8,192
+cycles a round, against the limit of 8,800. The update of one lane takes about
+six cycles a state, 25 states with ``LAGS`` = 24, so a burst's last tap leaves
+about 1,024 - 512 + 10 + 150, or about 670 cycles after its last capture word,
+against the limit of 1,100.
+
+8. Floorplan
+============
+
+The outline is a 2:1 rectangle lying west to east. At 54% utilization,
+counted as synthesized standard cells and macros over the core, the planned
+14,000 um2 (7,374 um2 of macros and about 6,700 um2 of cells with scan flops)
+give a core of about 26,000 um2, about 228 um wide and 114 um tall. The
+outline is frozen with the RTL from the first synthesis. The short west and
+east edges give about one pass-through bit a row (0.27 um rows, 422 rows), so
+each bit runs straight across in its own row, and the lag columns stand side
+by side along the crossing.
+
+8.1 Memory region
+-----------------
+
+The west half holds the macros. The four sample banks stand in two facing
+pairs on channels A and B, and the four decision banks in a 2 x 2 group facing
+channel C, so that every pin edge faces a channel and no macro faces another
+macro's pins. The macros sit between a capture strip of at least 15 um along
+the south edge, under the capture pins, and a read strip along their north
+side. The channels hold each bank's address, write and read logic and its hold
+buffers. The read chain runs from channel to channel in the read strip and
+ends at the reader at the east edge of the region.
+
+8.2 Analysis region
+-------------------
+
+The east half holds the analysis. The reader and error generator sit at its
+west side. The correlator columns stand side by side from west to east in lag
+order, each a vertical slice with its register bits in order, and the
+broadcast runs along the array. The timing correlator and the metric sit
+beside the array. The update unit, the coefficient store (pins facing the
+update unit) and the tap port sit at the south-east under the tap pins. The
+register file and the bridge sit at the north edge under the APB pins.
+
+8.3 Pass-through
+----------------
+
+The pass-through pins sit in bit order over the height of the west and east
+edges, in the same order on both. Each stage is a slice column of 388
+registers, one a row, so that bit ``i`` shares a row with its pins. Stage 1
+stands at the east edge of the memory region and stage 2 inside the array,
+between two lag columns and within about 150 um of the east edge, so that each
+of the three segments has slack. Over the macros the pass-through wires use
+M6, because the macros block M1 to M4.
+
+8.4 Layers and power
+--------------------
+
+Signals use M1 to M7. The power grid uses M1 and M2 rails and M8 and M9
+straps, with any middle straps kept sparse, and the block's supply pins are on
+M9. The M9 straps are at most about 45 um apart for a static drop within 2% on
+each rail. The macros' supply pins are reached by a macro grid. For IR
+analysis a wide bank counts 3 mW and a narrow one 1 mW.
+
+8.5 Clock
+---------
+
+One tree for ``clk`` serves the flops and the port registers. The SRAM clock
+pins hang on a branch of their own, about 40 to 50 ps ahead of the registers,
+which meets the macros' 50 ps input hold and costs their input paths nothing
+that they need. ``pclk`` has its own small tree.
+
+9. Slice placement
+==================
+
+A Python script reads the synthesized netlist after scan insertion and writes
+the placement of two register sets: the correlator columns (lag order west to
+east, bit order south to north) and the two pass-through stages (one register
+a row). The rest is placed around them. The script runs again on every
+resynthesis. After routing, every scripted register must lie within 2 um of
+its site.
+
+10. Verification
+================
+
+The Python reference model (model/) is bit-exact with this specification and
+writes the stimulus and expected results of every testbench run into
+tests/cases/. The self-checking testbench (tb/) is written from this
+specification and the interface specification. It compares every tap transfer
+of all eight lanes, the final states and the per-lane metrics bit for bit with
+the model. Its workload runs all eight lanes back to back with ``tap_ready``
+high and prints three figures, which the sign-off limits bound.
+
+=====================  =====================================================  =======
+Figure                 Definition                                             Limit
+=====================  =====================================================  =======
+analysis_cycles        longest interval between the last tap transfers of     1,024
+                       two consecutive bursts, after the first burst
+round_cycles           longest interval between the last tap transfers of     8,800
+                       two consecutive bursts of one lane
+latency_cycles         longest time from a burst's last capture word to its   1,100
+                       last tap transfer
+=====================  =====================================================  =======
