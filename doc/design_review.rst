@@ -76,7 +76,7 @@ The findings of the first review are listed in the following table.
      - rst_n low for 1 ns is missed by pclk about one time in three, and the pending access then runs on the default registers
      - moderate
      - The core reset is held 16 clk cycles after release, and the core side takes a request only after it has seen the request low
-     - Run ``short_core_reset``
+     - Run ``short_reset``
    * - R11
      - SRAM input hold at FF is short by 17 to 22 ps on up to 762 pins
      - moderate
@@ -113,7 +113,7 @@ The second review found the cases listed in the following table.
      - tap_ready held low during lane 5's update and an APB read of a lane 5 state: PREADY stays low and the bus locks
      - serious
      - The store access wait is bounded at 2,048 clk cycles, then ends with PSLVERR and no effect
-     - Run ``tap_stall``
+     - Run ``stalled_tap``
    * - S4
      - The coefficient store holds random data after power-up, and nothing said so
      - moderate
@@ -128,4 +128,4 @@ The second review found the cases listed in the following table.
      - h0 to h2 were sampled at the request in one section and at the burst start in another, so an APB write between the two gave two results
      - moderate
      - One sampling point: h is read when the burst has opened, just before its analysis. A write before cap_first is used, one after the first tap is not, and in between the order is free
-     - Run ``h_gap``
+     - Run ``req_gap``

@@ -4,7 +4,7 @@
 
 import operator
 
-LAGS = 24
+LAGS = 31
 LANES = 8
 WORDS = 512
 SYMBOLS_PER_WORD = 16

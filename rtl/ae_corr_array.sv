@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module ae_corr_array #(
-  parameter int LAGS = 24
+  parameter int LAGS = 31
 ) (
   input  logic                  clk,
   input  logic                  rst,
