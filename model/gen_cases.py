@@ -625,10 +625,14 @@ def run_core_reset(case):
     case.op(OP_TAP_HOLD, 0, (3 << 12) | tags[3], last - 1)
     case.op(OP_WAIT_HELD)
     case.op(OP_WAIT_CYCLES, 0, 0, 300, 300)
+
+    # A mask write as the last access before the reset, which must still
+    # bring the mask back to its default
+    case.write(LAG_MASK + 4, mask_bits(case.lags) & 0x8000F0F3)
     case.core_reset(60000, RESET_ALIGN | RESET_READY, flush=(3, tags[3]))
     case.probe(STEP)
-    for addr in (CTRL, SCHEDULE, REQ_LEAD, TIMEOUT, COEF_ADDR, LAG_MASK, METRIC, METRIC + 12,
-                 BURSTS_DONE):
+    for addr in (CTRL, SCHEDULE, REQ_LEAD, TIMEOUT, COEF_ADDR, LAG_MASK, LAG_MASK + 4, METRIC,
+                 METRIC + 12, BURSTS_DONE):
         case.read(addr)
 
     # Traffic again, then a reset in the middle of lane 0's next burst
@@ -741,8 +745,21 @@ def run_framing(case):
     case.item(6, flags=FLAG_WRONG_FIRST, gap_prob=64, gap_max=4)
     case.counts["drop_words"] += 1
     case.item(7, delay=100)
-    for lane in range(LANES):
+
+    # Lane 1 is dropped from half 0 while the reader streams it, and lane 3
+    # at its second word while its h is read. The next lane refills the same
+    # half, so a stale word or h from either drop would show in its taps.
+    def second_round(lane):
         case.item(lane, delay=case.rng.randint(0, 20), gap_prob=32, gap_max=3)
+
+    second_round(0)
+    case.lost_burst(1, kind=ITEM_MIDFIRST, k=120)
+    second_round(2)
+    case.lost_burst(3, kind=ITEM_MIDFIRST, k=1)
+    case.counts["drop_bursts"] += 2
+    case.counts["drop_words"] += 2
+    for lane in range(4, LANES):
+        second_round(lane)
     case.end_phase()
     for addr in (DROP_WORDS, DROP_BURSTS, REQ_TIMEOUTS):
         case.read(addr)
