@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# tools.mk : how each step's tool is run
+# ---------------------------------------------------------------------------
+
+GATESYN   ?= gatesyn
+LAYPNR    ?= /usr/local/bin/laypnr
+EQCHECK   ?= eqcheck
+OPENROAD  ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 4
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# $(call synthesize,OUT_DIR,SDC,RTL_FILES)
+synthesize = $(GATESYN) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+
+# $(call reference,OUT_FILE,RTL_FILES,LIBS): RTL as the proof's golden side,
+# without the scan outputs, which the RTL ties low
+reference = $(GATESYN) ref --top genk_ae --remove-port scan_out $(foreach l,$(3),--lib $(l)) -o $(1) $(2) > $(1).log 2>&1
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# The stock flow on the layout tool. The platform overwrites DONT_USE_CELLS,
+# so the flops without a scan twin are barred here, on the command line.
+# The platform also bars SDF*, which would stop repairs from sizing the
+# scan flops that the swap puts in. Clock gates stay barred, since the RTL
+# places its own.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# $(call layout,WORK_HOME,STEPS..)
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
+           OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+           DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_VARS) $(2)
+
+# $(call layout_script,SCRIPT,LOG): one session of the layout tool
+layout_script = $(LAYPNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
+
+# Pictures come from OpenROAD itself, since the layout tool draws none.
+picture_script = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(1) > $(2) 2>&1
+
+# $(call unmatched_constraints,LOGS..): count of constraint lines that named
+# nothing, from synthesis (SDC-002) and from the layout steps (STA-0366 port,
+# STA-0349 instance, STA-0363 pin, STA-0361 net, STA-0351 clock, STA-0471 and
+# STA-0473 exceptions left empty)
+unmatched_constraints = cat $(1) 2>/dev/null | grep -c -E 'SDC-002|STA-0(349|351|361|363|366|471|473)' || true
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# $(call prove,JOB_DIR): the job lies in JOB_DIR, its inputs one folder below
+prove = cd -P $(1) && $(EQCHECK) --config job.yaml
+
+# ---------------------------------------------------------------------------
+# Versions
+# ---------------------------------------------------------------------------
+
+tool_versions = $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version
