@@ -1,0 +1,153 @@
+# ---------------------------------------------------------------------------
+# Makefile : build, layout and checks of genk_ae
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+BUILD_DIR ?= build/flow
+comma     := ,
+space     := $(subst ,, )
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC   = constraints/genk_ae_func.sdc
+
+SYNTH_DIR  = $(BUILD_DIR)/synth
+NETLIST    = $(SYNTH_DIR)/genk_ae.v
+PNR_DIR    = $(BUILD_DIR)/genk_ae
+RESULTS    = $(PNR_DIR)/results/asap7/genk_ae/base
+REPORTS    = $(PNR_DIR)/reports/asap7/genk_ae/base
+LOGS       = $(PNR_DIR)/logs/asap7/genk_ae/base
+PROOF_DIR  = $(abspath $(BUILD_DIR))/proof
+
+FLOORPLAN_DEF = $(PNR_DIR)/floorplan.def
+SLICE_TCL     = $(PNR_DIR)/slice_placement.tcl
+SLICE_SITES   = $(PNR_DIR)/slice_sites.tsv
+PLACED_DEF    = $(PNR_DIR)/placed.def
+PLACED_V      = $(PNR_DIR)/placed.v
+
+LAYOUT_VARS = SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+              SLICE_PLACEMENT_TCL=$(abspath $(SLICE_TCL)) \
+              VIEWS_DIR=$(abspath $(PNR_DIR)) \
+              $(foreach v,CORE_WIDTH CORE_HEIGHT PLACE_DENSITY,$(if $($(v)),$(v)=$($(v))))
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place early equivalence flow-ci ci check-floorplan versions clean FORCE
+all: place
+
+# A stage reruns only when the content of its inputs changes: each stamp
+# is rewritten only when the hash of those files differs from the last one.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH_VT))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/*.txt $(SYNTH_DIR)/registers.tsv
+	$(call synthesize,$(SYNTH_DIR),$(SDC_FUNC),$(RTL_FILES))
+
+# ---------------------------------------------------------------------------
+# Floorplan: outline, pins, macros, scan swap, taps and grid
+# ---------------------------------------------------------------------------
+
+floorplan: $(FLOORPLAN_DEF)
+
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) flow/config.mk flow/pins.tcl flow/macros.tcl \
+                   flow/scan_swap.tcl flow/pdn.tcl flow/views.tcl tools/tools.mk
+
+$(PNR_DIR)/floorplan.sha: $(NETLIST) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(CORE_WIDTH) $(CORE_HEIGHT))
+
+$(RESULTS)/2_floorplan.odb: $(PNR_DIR)/floorplan.sha
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(LOGS)/1_* $(LOGS)/2_* $(REPORTS)/2_*
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	$(call layout,$(PNR_DIR),do-1_synth do-floorplan)
+
+$(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
+	VIEWS_DB=$(abspath $<) VIEWS_DEF=$(abspath $@) $(call layout_script,flow/views.tcl,$(PNR_DIR)/floorplan_views.log)
+
+# ---------------------------------------------------------------------------
+# Slice placement, from the floorplan and the swapped netlist
+# ---------------------------------------------------------------------------
+
+$(SLICE_TCL): $(FLOORPLAN_DEF) flow/slice_place.py
+	python3 flow/slice_place.py --def $(FLOORPLAN_DEF) --tcl $@ --sites $(SLICE_SITES)
+
+# ---------------------------------------------------------------------------
+# Placement: global, repair, detailed
+# ---------------------------------------------------------------------------
+
+place: $(PLACED_DEF)
+
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(SLICE_TCL) flow/config.mk flow/scan_stitch.tcl \
+               flow/place_reports.tcl flow/congestion.tcl flow/picture.tcl tools/tools.mk
+
+$(PNR_DIR)/place.sha: $(RESULTS)/2_floorplan.odb $(SLICE_TCL) FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_DENSITY))
+
+$(PLACED_DEF): $(PNR_DIR)/place.sha
+	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_* $(REPORTS)/place_* $(REPORTS)/placed* \
+	  $(REPORTS)/ci_checks.txt $(REPORTS)/scan_chains.txt
+	$(call layout,$(PNR_DIR),do-place POST_DETAIL_PLACE_TCL=$(abspath flow/place_reports.tcl))
+	CONGESTION_DB=$(abspath $(RESULTS)/3_place.odb) CONGESTION_REPORT=$(abspath $(REPORTS)/place_congestion.rpt) \
+	  $(call layout_script,flow/congestion.tcl,$(REPORTS)/place_congestion.log)
+	PICTURE_DEF=$(abspath $@) PICTURE_PNG=$(abspath $(REPORTS)/placed.png) \
+	  $(call picture_script,flow/picture.tcl,$(REPORTS)/placed_picture.log)
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+early: $(PLACED_DEF)
+	signoff run signoff/genk_ae.toml --early $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+	  --config flow/config.mk --sites $(SLICE_SITES)
+
+flow-ci: $(PLACED_DEF) check-floorplan
+	python3 scripts/check_floorplan.py --ci-report $(REPORTS)/ci_checks.txt \
+	  --unmatched "$$($(call unmatched_constraints,$(SYNTH_DIR)/synth.log $(LOGS)/*.log))"
+
+# The placed netlist loses its scan outputs, as the reference does, and
+# scan_en is held low in the job.
+PROOF_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
+             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+
+equivalence: $(PLACED_V) $(NETLIST)
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)/in
+	$(call reference,$(PROOF_DIR)/in/reference.v,$(abspath $(RTL_FILES)),$(PROOF_LIBS))
+	sed -e 's/^\( *\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' -e 's/^\( *\)scan_out,$$//' \
+	  $(PLACED_V) > $(PROOF_DIR)/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(PROOF_DIR)/in/stages
+	sed -e 's|@IN@|in|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(PROOF_LIBS)))|' tools/proof.yaml > $(PROOF_DIR)/job.yaml
+	$(call prove,$(PROOF_DIR))
+
+$(PLACED_V): $(PLACED_DEF)
+
+
+# What CI runs on every landing
+ci:
+	bash scripts/run_ci.sh
+
+versions:
+	$(tool_versions)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(PROOF_DIR)
+
+FORCE:

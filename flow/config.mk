@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------------------
+# config.mk : layout settings for genk_ae on asap7
+# ---------------------------------------------------------------------------
+
+LAYOUT_DIR  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(LAYOUT_DIR)))
+export LAYOUT_DIR PROJECT_DIR
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = genk_ae
+export DESIGN_NICKNAME = genk_ae
+
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE        = $(PROJECT_DIR)/constraints/genk_ae_func.sdc
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+export ASAP7_USE_VT   ?= LVT
+
+MACRO_NAMES            = fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The core holds standard cells with scan flops plus the nine macros at 54%,
+# as a 2:1 rectangle of whole sites (0.054 um) and rows (0.27 um): about
+# 13,690 um2 of cells after the scan swap at 31 lag columns, over 0.54.
+CORE_WIDTH            ?= 225.072
+CORE_HEIGHT           ?= 112.59
+CORE_MARGIN           ?= 1.08
+export DIE_AREA        = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
+export CORE_AREA       = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+
+export FOOTPRINT_TCL        = $(LAYOUT_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(LAYOUT_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(LAYOUT_DIR)/macros.tcl
+export PDN_TCL              = $(LAYOUT_DIR)/pdn.tcl
+
+# Macro keep-out: rows are cut 2 um around every macro
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          ?= 0.64
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+
+# The slice placement comes from the netlist, so it lives in the build.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_PLACEMENT_TCL)
+export POST_GLOBAL_PLACE_TCL        = $(LAYOUT_DIR)/scan_stitch.tcl
+
+export SCAN_CHAINS    = 16
+export SCAN_BUS_CLOCK = pclk
+
+# ---------------------------------------------------------------------------
+# Later stages
+# ---------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl

@@ -1,0 +1,49 @@
+=====================
+Genk-AE layout runs
+=====================
+
+1. Runs
+=======
+
+Each run below went from the RTL through synthesis, floorplan, scan swap,
+slice placement, global placement with scan stitching, repair and detailed
+placement. Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional
+mode, with scan flops, clock gates, 5% derates (10% on the SRAMs), the setup
+and hold uncertainty, and ideal clocks, since no clock tree is built yet.
+Figures that rest on the SRAM models' typical-only timing are estimates.
+
+The runs are listed in the following table. Overflow is that of global
+placement (target 0.10) and, after the slash, the global router's count of
+gcell edges over their adjusted capacity; no edge was over its raw
+capacity. Area is the placed design area with the macros; cells are the
+placed logic cells without taps.
+
+=========================  ==========  =======  =======  =======  ===========  =====  ========  ======
+Run                        Stage       WNS ps   TNS ps   Hold ps  Overflow     DRC    Area um2  Cells
+=========================  ==========  =======  =======  =======  ===========  =====  ========  ======
+first_synthesis            synthesis   +1 (a)   0        n/a      n/a          n/a    12,147    30,795
+outline_54, before (b)     placement   +11.1    0        -14.8    0.100 / 16   n/a    13,158    32,979
+outline_54, after          placement   -1.5     -1.5     -14.8    0.100 / 9    n/a    13,173    33,014
+scan_flop_sizing           placement   +40.8    0        -14.8    0.100 / 7    n/a    13,177    32,926
+lags_31                    placement   +4.6     0        -14.6    0.100 / 14   n/a    14,038    37,796
+=========================  ==========  =======  =======  =======  ===========  =====  ========  ======
+
+(a) The synthesis estimate of the layout, not a timing of placed cells.
+(b) An earlier state of the RTL (30,747 cells synthesized).
+
+The first three runs have 24 lag columns and the last one 31, the RTL's
+present value.
+
+Hold is repaired after the clock tree, so the placement figures show the
+shortest paths under ideal clocks only. DRC needs routing and was not run.
+
+2. Records
+==========
+
+- ``first_synthesis.rst``: the first synthesis of the RTL, cells by unit,
+  and the outline that it fixes.
+- ``outline_54.rst``: utilization at the floorplan brought from 54.6% to
+  54.0%.
+- ``scan_flop_sizing.rst``: repairs may size the scan flops.
+- ``lags_31.rst``: 31 lag columns, the outline that they need, and the
+  placed timing by unit.
