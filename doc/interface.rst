@@ -184,8 +184,12 @@ write of any value to a counter clears it. A write to a read-only register
 other than a counter has no effect and ends OKAY. An access to an address that
 the table does not list ends with PSLVERR, read data 0 and no effect.
 ``pprot`` is ignored. Configuration changes take effect for requests and
-updates that start after the write completes. A step or mask written while a
-burst's update is running may or may not apply to that update.
+updates that start after the write completes. A lane's mask is sampled when
+its update starts, and the steps as each state is processed, so a step
+written while an update is running may or may not apply to that update. A
+write that clears a counter wins against an event in the same cycle.
+``STATUS.3`` falls at the update's last store write, before its last tap
+transfer is accepted.
 
 The metric register of a lane is written when a burst of that lane completes
 its analysis, before the burst's tap transfers.
@@ -209,9 +213,11 @@ enables, the cursors (indices 4 to 6) included, before it sets
 ===========
 
 The port is an APB4 slave with 12 address bits. Every access is forwarded to
-the register file in the core domain and takes, besides any store wait, about
-three ``pclk`` cycles and four ``clk`` cycles. PREADY is high in the last cycle
-of the access phase only. PRDATA is 0 on writes and on errors.
+the register file in the core domain and takes, besides any store wait, four
+to five ``pclk`` cycles in its access phase. PREADY is high in the last cycle
+of the access phase only. PRDATA is 0 on writes and on errors. An access whose
+setup phase fell in the last cycles of an APB reset, so that only its access
+phase is seen, is served as if it had started then.
 
 7. Resets
 =========
@@ -258,7 +264,8 @@ An APB access whose setup phase is in the first ``pclk`` cycle after
 ``presetn`` rises completes normally. An access in the first ``pclk`` cycle
 after the core reset has been released and seen by the APB side completes
 normally too. An access that the APB side makes before it sees the core reset
-released ends with PSLVERR.
+released ends with PSLVERR, so the first one or two accesses after ``rst_n``
+rises can end with PSLVERR while the release crosses into the APB domain.
 
 8. Pass-through
 ===============
