@@ -36,7 +36,7 @@ signoff_partial() {
 # Function
 # ---------------------------------------------------------------------------
 
-check signoff_fn signoff_partial signoff run signoff/genk_ae.toml --only lock,design,bench,mutants
+check signoff_fn signoff_partial signoff run signoff/genk_ae.toml --only lock,design,bench,mutants,coverage
 check model python3 -m pytest -q tests
 
 # ---------------------------------------------------------------------------
