@@ -46,6 +46,7 @@ check model python3 -m pytest -q tests
 check flow make flow-ci
 check equivalence make equivalence
 check early signoff_partial make --no-print-directory early
+check own make --no-print-directory -f scripts/checks.mk own-checks
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
