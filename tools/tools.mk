@@ -33,11 +33,19 @@ reference = $(GATESYN) ref --top genk_ae --remove-port scan_out $(foreach l,$(3)
 # places its own.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
-# $(call layout,WORK_HOME,STEPS..)
+# The tree builder's own options replace the stock ones. It spends skew on
+# timing unless -max_skew bounds it. The buffer list and the bound come
+# from the layout settings, so they are left for the flow's make to expand.
+LAYOUT_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -root_buf $$(CTS_BUF_LIST) -max_skew $$(CTS_MAX_SKEW)
+
+# The router runs on more threads than the other steps.
+ROUTE_THREADS ?= 8
+
+# $(call layout,WORK_HOME,STEPS..[,THREADS])
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
-           OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-           DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_VARS) $(2)
+           OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(if $(3),$(3),$(THREADS)) \
+           DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CTS_ARGS='$(LAYOUT_CTS_ARGS)' $(LAYOUT_VARS) $(2)
 
 # $(call layout_script,SCRIPT,LOG): one session of the layout tool
 layout_script = $(LAYPNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
