@@ -75,7 +75,33 @@ export SCAN_CHAINS    = 16
 export SCAN_BUS_CLOCK = pclk
 
 # ---------------------------------------------------------------------------
-# Later stages
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The SRAM clock pins leave the net before the tree and return on an early
+# branch after it, then the constraints are read again and timing repaired.
+export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/genk_ae_func.sdc
+
+# Tree cells and skew bound (ps)
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW           = 25
+
+# Repairs aim past zero, because sign-off's extracted timing can read a few
+# ps worse than the flow's estimates, hold at the fast corner most of all.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_reports.tcl
+
+# ---------------------------------------------------------------------------
+# Finish
 # ---------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl

@@ -7,10 +7,11 @@ Genk-AE layout runs
 
 Each run below went from the RTL through synthesis, floorplan, scan swap,
 slice placement, global placement with scan stitching, repair and detailed
-placement. Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional
-mode, with scan flops, clock gates, 5% derates (10% on the SRAMs), the setup
-and hold uncertainty, and ideal clocks, since no clock tree is built yet.
-Figures that rest on the SRAM models' typical-only timing are estimates.
+placement, and the last two on through the clock tree, routing and the GDS.
+Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional mode,
+with scan flops, clock gates, 5% derates (10% on the SRAMs) and the setup
+and hold uncertainty. Up to placement the clocks are ideal. Figures that
+rest on the SRAM models' typical-only timing are estimates.
 
 The runs are listed in the following table. Overflow is that of global
 placement (target 0.10) and, after the slash, the global router's count of
@@ -26,16 +27,25 @@ outline_54, before (b)     placement   +11.1    0        -14.8    0.100 / 16   n
 outline_54, after          placement   -1.5     -1.5     -14.8    0.100 / 9    n/a    13,173    33,014
 scan_flop_sizing           placement   +40.8    0        -14.8    0.100 / 7    n/a    13,177    32,926
 lags_31                    placement   +4.6     0        -14.6    0.100 / 14   n/a    14,038    37,796
+clock_tree_route, first    clock tree  +31.9    0        +7.9     n/a          n/a    n/a       n/a
+clock_tree_route           GDS         +55.0    0 (c)    +5.3     0.100 / 10   2 (d)  14,881    46,347
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
 (b) An earlier state of the RTL (30,747 cells synthesized).
+(c) Functional mode. The shift mode misses by 2.69 ns in all on the two raw
+    reset inputs, a fault of its constraints (``signoff_full.rst``).
+(d) Sign-off's router check; the router itself ended with none. The DRC
+    deck's markers, all in the power grid, are listed in ``signoff_full.rst``.
 
-The first three runs have 24 lag columns and the last one 31, the RTL's
+The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
 
 Hold is repaired after the clock tree, so the placement figures show the
-shortest paths under ideal clocks only. DRC needs routing and was not run.
+shortest paths under ideal clocks only. From the clock tree on, the clocks
+are propagated and hold is that of the fast corner (FF, 0.77 V, 25 C). The
+tree step's slacks are the flow's own on estimated wires, and the routed
+block's are sign-off's on extracted parasitics.
 
 2. Records
 ==========
@@ -47,3 +57,7 @@ shortest paths under ideal clocks only. DRC needs routing and was not run.
 - ``scan_flop_sizing.rst``: repairs may size the scan flops.
 - ``lags_31.rst``: 31 lag columns, the outline that they need, and the
   placed timing by unit.
+- ``clock_tree_route.rst``: the clock tree with the SRAM clock branch, its
+  first run's late macros, global and detailed routing and the GDS.
+- ``signoff_full.rst``: the first whole sign-off run, its failing items and
+  their causes, and the figures for the design review's findings.

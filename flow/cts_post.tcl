@@ -1,0 +1,152 @@
+# ---------------------------------------------------------------------------
+# cts_post.tcl : SRAM clock branch, port budgets, repair after the tree
+# ---------------------------------------------------------------------------
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set corners [lmap scene [sta::scenes] { $scene name }]
+set slow    [lindex $corners 0]
+
+# Port budgets count from the mean arrival at the registers once the tree
+# stands, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# SRAM clock branch
+# ---------------------------------------------------------------------------
+
+# Rise arrival at a pin, midway between early and late, at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Nets of the clk tree on its true polarity: the port's net and every net
+# behind a buffer of the tree.
+set tree_nets [list [[$block findBTerm clk] getNet]]
+for {set i 0} {$i < [llength $tree_nets]} {incr i} {
+  foreach iterm [[lindex $tree_nets $i] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend tree_nets [$out getNet] }
+    }
+  }
+}
+
+# Arrival and place where each tree net starts
+set starts {}
+foreach net $tree_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} {
+    set at 0.0
+    set box [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
+    set place [list [$box xMin] [$box yMin]]
+  } else {
+    set at [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $slow]
+    set place [lrange [$driver getAvgXY] 1 2]
+  }
+  if {$at ne ""} { lappend starts [list $at $net {*}$place] }
+}
+
+# The macros need 50 ps of input hold at every corner. Each hangs on its own
+# buffer, fed from the tree net that brings its clock pin closest to 45 ps
+# before the registers' mean arrival at the slow corner. The nets tried are
+# the six nearest the macro among those that start 15 to 80 ps before that
+# aim, since a far net costs more wire delay than a buffer.
+set offset   45.0
+set mean     [mean_clock_arrival clk $slow]
+set target   [expr {$mean - $offset}]
+set buffer   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set branches {}
+
+foreach name $::sram_clock_pins {
+  set inst  [$block findInst $name]
+  set pin   [$inst findITerm clk]
+  set plain [string map {\\ {} [ _ ] {} . _} $name]
+
+  set branch_net [odb::dbNet_create $block "sram_clock_$plain"]
+  $branch_net setSigType CLOCK
+  $pin connect $branch_net
+  set cell [odb::dbInst_create $block $buffer "sram_clock_buffer_$plain"]
+  [$cell findITerm Y] connect $branch_net
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set core [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$buffer getHeight])}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+
+  set near {}
+  foreach start $starts {
+    lassign $start at net net_x net_y
+    if {$at < $target - 80.0 || $at > $target - 15.0} continue
+    lappend near [list [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}] $net]
+  }
+  if {![llength $near]} {
+    set near [lmap start $starts { list [expr {abs([lindex $start 0] + 30.0 - $target)}] [lindex $start 1] }]
+  }
+
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $near] 0 5] {
+    set net [lindex $candidate 1]
+    [$cell findITerm A] connect $net
+    estimate_parasitics -placement
+    set at [clock_arrival [get_pins "$name/clk"] $slow]
+    set miss [expr {abs($at - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
+    [$cell findITerm A] disconnect
+  }
+  [$cell findITerm A] connect [lindex $best 1]
+  lappend branches [list $name [[lindex $best 1] getName]]
+}
+global_connect
+estimate_parasitics -placement
+
+set report [open $reports/cts_sram_clock.txt w]
+foreach corner $corners {
+  puts $report [format "%-6s register mean arrival %7.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+foreach branch $branches {
+  lassign $branch name net
+  set line [format "%-44s from %-28s" [string map {\\ {}} $name] $net]
+  foreach corner $corners {
+    set ahead [expr {[mean_clock_arrival clk $corner] - [clock_arrival [get_pins "$name/clk"] $corner]}]
+    append line [format "  %s %5.1f ps ahead" $corner $ahead]
+  }
+  puts $report $line
+}
+close $report
+
+# ---------------------------------------------------------------------------
+# Repair and legalisation
+# ---------------------------------------------------------------------------
+
+set before [llength [$block getInsts]]
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report [open $reports/cts_timing.txt w]
+foreach corner $corners {
+  puts $report [format "%-6s setup_wns_ps %7.1f  setup_tns_ps %9.1f  hold_wns_ps %7.1f  hold_tns_ps %9.1f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+puts $report "cells_added_by_repair [expr {[llength [$block getInsts]] - $before}]"
+close $report
+
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_latency -digits 1 >> $reports/cts_skew.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_worst_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/cts_worst_hold.txt
