@@ -104,13 +104,11 @@ set_output_delay {*}$bus_edge -min 0    $apb_out
 # ---------------------------------------------------------------------------
 
 # The raw resets are asynchronous and enter two-flop synchronisers in their
-# own domain. Each gets the port budget of its domain so that the timer
-# starts its paths, then a one-period bound keeps the wires short, and hold
-# is moot.
-set_input_delay  {*}$core_edge -max 452 [get_ports rst_n]
-set_input_delay  {*}$core_edge -min 0   [get_ports rst_n]
-set_input_delay  {*}$bus_edge  -max 452 [get_ports presetn]
-set_input_delay  {*}$bus_edge  -min 0   [get_ports presetn]
+# own domain. An input delay of zero starts their paths at the pin, and a
+# one-period bound from there keeps the wires short; hold is moot. They take
+# no port budget, since no clock edge launches them.
+set_input_delay  {*}$core_edge 0 [get_ports rst_n]
+set_input_delay  {*}$bus_edge  0 [get_ports presetn]
 set raw_resets [get_ports {rst_n presetn}]
 set_max_delay 903 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
