@@ -343,9 +343,10 @@ next burst goes out when the current analysis has ``REQ_LEAD`` beats left, so
 the next burst's words arrive while the current one ends and its first beat
 follows the current one's last. Eight lanes then take 8 x 1,024 = 8,192
 cycles a round, against the limit of 8,800. The update of one lane takes about
-six cycles a state, 25 states with ``LAGS`` = 24, so a burst's last tap leaves
-about 1,024 - 512 + 10 + 150, or about 670 cycles after its last capture word,
-against the limit of 1,100.
+six cycles a state, 32 states with ``LAGS`` = 31, so a burst's last tap leaves
+about 1,024 - 512 + 10 + 195, or about 720 cycles after its last capture word,
+against the limit of 1,100. The workload run measures 777 cycles, since the
+first beat waits for the first words to cross the banks.
 
 8. Floorplan
 ============
@@ -354,10 +355,23 @@ The outline is a 2:1 rectangle lying west to east. At 54% utilization,
 counted as synthesized standard cells and macros over the core, the planned
 14,000 um2 (7,374 um2 of macros and about 6,700 um2 of cells with scan flops)
 give a core of about 26,000 um2, about 228 um wide and 114 um tall. The
-outline is frozen with the RTL from the first synthesis. The short west and
-east edges give about one pass-through bit a row (0.27 um rows, 422 rows), so
-each bit runs straight across in its own row, and the lag columns stand side
-by side along the crossing.
+short west and east edges give about one pass-through bit a row (0.27 um
+rows), so each bit runs straight across in its own row, and the lag columns
+stand side by side along the crossing.
+
+The RTL is frozen at ``LAGS`` = 31 (commit e6a413e). Its synthesis with scan
+flops comes to 13,690 um2 with the macros, and 54% utilization then gives the
+frozen outline in the following table. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+==========  ==========  ===========  ===========
+Outline     Width (um)  Height (um)  Area (um2)
+==========  ==========  ===========  ===========
+Die         227.232     114.750      26,075
+Core        225.072     112.590      25,341
+==========  ==========  ===========  ===========
+
+The core holds 417 rows, so every pass-through bit has a row of its own.
 
 8.1 Memory region
 -----------------
