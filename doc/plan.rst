@@ -345,8 +345,7 @@ follows the current one's last. Eight lanes then take 8 x 1,024 = 8,192
 cycles a round, against the limit of 8,800. The update of one lane takes about
 six cycles a state, 32 states with ``LAGS`` = 31, so a burst's last tap leaves
 about 1,024 - 512 + 10 + 195, or about 720 cycles after its last capture word,
-against the limit of 1,100. The workload run measures 777 cycles, since the
-first beat waits for the first words to cross the banks.
+against the limit of 1,100. The workload run measures 777 cycles.
 
 8. Floorplan
 ============
