@@ -51,7 +51,7 @@ The findings of the first review are listed in the following table.
      - rst_n falls 50 ps before an edge with a tap transfer pending, so tap_addr resets while tap_valid stays high
      - serious
      - Reset is asserted and released on a clock edge by two plain flops, so its distribution is a timed path
-     - Run ``core_reset``, and sign-off timing of the reset in both modes (not yet run)
+     - Run ``core_reset``, and sign-off timing of the reset distribution (runs/signoff_full.rst): setup +0.319 ns at SS and hold +0.016 ns at FF in func
    * - R6
      - tap_ready low for 2,000 cycles: the next snapshot overwrote an update in progress
      - serious
@@ -81,12 +81,12 @@ The findings of the first review are listed in the following table.
      - SRAM input hold at FF is short by 17 to 22 ps on up to 762 pins
      - moderate
      - SRAM clock pins on their own branch 40 to 50 ps early, and a repair budget of 7,000 cells
-     - Sign-off hold at the fast corner on the routed block (not yet run)
+     - Sign-off hold at FF on the routed block (runs/signoff_full.rst): +0.013 ns over 754 SRAM pins with about 6,800 hold buffers, an estimate on the typical SRAM view
    * - R12
      - Pass-through port segments were stated as 380 ps, but 903 - 452 - 27 leaves 424 ps before clock-to-output and derates
      - minor
      - Restated as about 300 ps, with stage 2 within 150 um of the east edge
-     - Sign-off setup of the pass-through ports at SS (not yet run)
+     - Sign-off setup at SS on the routed block (runs/signoff_full.rst): +0.205 ns at the inputs and +0.237 ns at the outputs
 
 The second review found the cases listed in the following table.
 
