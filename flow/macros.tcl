@@ -66,8 +66,12 @@ set x [expr {$x + $sample_w + $channel_sample}]
 place_macro -macro_name [lindex $sample 3] -location [list $x $y_bottom] -orientation R0
 set x [expr {$x + $sample_w}]
 
-# Decision banks: a 2 x 2 group as tall as one sample bank
-set y_top [expr {$y_bottom + $decide_h}]
+# Decision banks: a 2 x 2 group about as tall as one sample bank. The upper
+# pair stands one row above the lower pair, because rd_out[0] lies 48 nm
+# above the macro's lower edge and a wire into it at the abutment comes too
+# near the lower bank's M4 obstruction.
+set stack_gap 0.27
+set y_top [expr {$y_bottom + $decide_h + $stack_gap}]
 place_macro -macro_name [lindex $decision 0] -location [list $x $y_bottom] -orientation MY
 place_macro -macro_name [lindex $decision 1] -location [list $x $y_top]    -orientation MY
 set x [expr {$x + $decide_w + $channel_decide}]

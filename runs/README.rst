@@ -7,7 +7,7 @@ Genk-AE layout runs
 
 Each run below went from the RTL through synthesis, floorplan, scan swap,
 slice placement, global placement with scan stitching, repair and detailed
-placement, and the last two on through the clock tree, routing and the GDS.
+placement, and the last three on through the clock tree, routing and the GDS.
 Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional mode,
 with scan flops, clock gates, 5% derates (10% on the SRAMs) and the setup
 and hold uncertainty. Up to placement the clocks are ideal. Figures that
@@ -29,6 +29,7 @@ scan_flop_sizing           placement   +40.8    0        -14.8    0.100 / 7    n
 lags_31                    placement   +4.6     0        -14.6    0.100 / 14   n/a    14,038    37,796
 clock_tree_route, first    clock tree  +31.9    0        +7.9     n/a          n/a    n/a       n/a
 clock_tree_route           GDS         +55.0    0 (c)    +5.3     0.100 / 10   2 (d)  14,881    46,347
+grid_fix                   GDS         +36.0    0        +5.5     0.099 / 15   0 (e)  14,805    45,264
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -37,6 +38,8 @@ clock_tree_route           GDS         +55.0    0 (c)    +5.3     0.100 / 10   2
     reset inputs, a fault of its constraints (``signoff_full.rst``).
 (d) Sign-off's router check; the router itself ended with none. The DRC
     deck's markers, all in the power grid, are listed in ``signoff_full.rst``.
+(e) Sign-off's router check, and no deck marker beyond those of stock
+    blocks (``grid_fix.rst``).
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -61,3 +64,6 @@ block's are sign-off's on extracted parasitics.
   first run's late macros, global and detailed routing and the GDS.
 - ``signoff_full.rst``: the first whole sign-off run, its failing items and
   their causes, and the figures for the design review's findings.
+- ``grid_fix.rst``: the power grid's static drop and via rules and the gap
+  between the stacked decision banks, and the whole sign-off run that
+  passed after them.
