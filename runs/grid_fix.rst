@@ -88,14 +88,13 @@ Before the rebuild, candidate grids were built on the first run's routed
 database and judged by the same repeated drop analysis. The steps are
 listed in the following table.
 
-==========================================================  ========  ========  ===========================
-Grid                                                        VDD %     VSS %     Worst place
-==========================================================  ========  ========  ===========================
-edge M7 pairs, new vias, M9 pairs 43.2 um apart            3.01      3.97      decision banks
-as above, M9 pairs 21.6 um apart                            1.84      3.52      ``g_bank[0]``, ``g_bank[1]``
-                                                                                decision banks
-as above, SRAM M5 at 2.16 um (the fix)                      1.36      1.52      clock buffers in the array
-==========================================================  ========  ========  ===========================
+==========================================  ========  ========  ======================================
+Grid                                        VDD %     VSS %     Worst place
+==========================================  ========  ========  ======================================
+edge M7 pairs, new vias, M9 pairs 43.2 um   3.01      3.97      decision banks
+as above, M9 pairs 21.6 um apart            1.84      3.52      ``g_bank[0]``, ``g_bank[1]`` decisions
+as above, SRAM M5 at 2.16 um (the fix)      1.36      1.52      clock buffers in the array
+==========================================  ========  ========  ======================================
 
 The pairs 43.2 um apart left the decision banks (5.9 mA each) up to 20 um
 of M8 from their nearest strap of a net. The layout deck was run on windows
