@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------------------
+# handoff.tcl : LEF abstract and one corner's timing view
+# ---------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set corner   $::env(HANDOFF_CORNER)
+set out_dir  $::env(HANDOFF_DIR)
+
+# ---------------------------------------------------------------------------
+# Libraries of one corner
+# ---------------------------------------------------------------------------
+
+# One corner a session, so that no view takes another corner's delays
+foreach group {AO INVBUF OA SIMPLE} {
+  read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_2*.lib.gz]
+}
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+read_db $::env(HANDOFF_DB)
+
+# ---------------------------------------------------------------------------
+# Constraints and parasitics
+# ---------------------------------------------------------------------------
+
+# The view's constraints carry no driving cell, which would otherwise count
+# into every arc of the model.
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(HANDOFF_SPEF)
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+write_timing_model -library_name genk_ae_$corner $out_dir/genk_ae_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/genk_ae.lef
+}
