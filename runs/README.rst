@@ -30,6 +30,7 @@ lags_31                    placement   +4.6     0        -14.6    0.100 / 14   n
 clock_tree_route, first    clock tree  +31.9    0        +7.9     n/a          n/a    n/a       n/a
 clock_tree_route           GDS         +55.0    0 (c)    +5.3     0.100 / 10   2 (d)  14,881    46,347
 grid_fix                   GDS         +36.0    0        +5.5     0.099 / 15   0 (e)  14,805    45,264
+clean_signoff              GDS         +36.0    0        +5.5     0.099 / 15   0 (e)  14,805    45,264
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -67,3 +68,5 @@ block's are sign-off's on extracted parasitics.
 - ``grid_fix.rst``: the power grid's static drop and via rules and the gap
   between the stacked decision banks, and the whole sign-off run that
   passed after them.
+- ``clean_signoff.rst``: ``make signoff`` from a clean checkout, which
+  rebuilt the same layout and passed every check.
