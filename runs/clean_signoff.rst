@@ -51,5 +51,7 @@ Power at TT                  63.9 mW
 ==========
 
 The hand-off views (``make handoff``) were added to the ``signoff`` target
-after this commit, so this run did not write them. The DRC deck ran on its
+after this commit, so this run did not write them. ``make handoff`` run
+afterwards in the same tree at commit c6c83e6 wrote all nine views in 21
+seconds without rebuilding the layout. The DRC deck ran on its
 sample of the windows, as in every run.
