@@ -123,3 +123,12 @@ max    = 8800
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 1100
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze by 54% utilization
+# ---------------------------------------------------------------------------
+
+# Die of 227.232 x 114.750 um
+[[goal]]
+figure = "die_area_um2"
+max    = 26075
