@@ -255,7 +255,7 @@ is dropped without acknowledgement. A write may or may not have taken effect,
 and a store access that was waiting behind an update is dropped. After the
 reset the core side takes requests only from idle, so the first access after
 ``presetn`` rises completes normally and is never answered by an acknowledge of
-an older access. The core domain keeps running.
+an older access. The core domain and the pass-through keep running.
 
 7.3 First access after a reset
 ------------------------------
@@ -271,9 +271,24 @@ rises can end with PSLVERR while the release crosses into the APB domain.
 ===============
 
 ``pt_out_data`` and ``pt_out_valid`` are ``pt_in_data`` and ``pt_in_valid``
-sampled two ``clk`` edges earlier, bit for bit. The stages have no reset and no
-clock gate, so they are unknown for the first two cycles after power-up and
-keep running through either reset.
+sampled two rising ``clk`` edges earlier, bit for bit. The two stages have no
+reset and no clock gate. Neither ``rst_n`` nor ``presetn`` reaches them, and an
+unknown input bit comes out unknown two edges later.
+
+The outputs after power-up and around each reset are given in the following
+table, for a neighbour that drives known values from power-up on.
+
+============  ==============================================================
+Event         ``pt_out_valid`` and ``pt_out_data``
+============  ==============================================================
+Power-up      unknown until the second rising ``clk`` edge, then the inputs
+              sampled two edges before
+Core reset    the inputs sampled two edges before, while ``rst_n`` is low and
+              after it rises
+APB reset     the inputs sampled two edges before, while ``presetn`` is low
+              and after it rises
+Both resets   as for a core reset
+============  ==============================================================
 
 9. Test ports
 =============

@@ -40,19 +40,20 @@ module reset_x_tb;
   // Design under test
   // ---------------------------------------------------------------------------
 
-  logic         rst_n     = 1'b0;
-  logic         presetn   = 1'b0;
-  logic         cap_valid = 1'b0;
-  logic         cap_first = 1'b0;
-  logic [2:0]   cap_lane  = '0;
-  logic [159:0] cap_data  = '0;
-  logic         tap_ready = 1'b0;
-  logic [11:0]  paddr     = '0;
-  logic         psel      = 1'b0;
-  logic         penable   = 1'b0;
-  logic         pwrite    = 1'b0;
-  logic [31:0]  pwdata    = '0;
-  logic [3:0]   pstrb     = '0;
+  logic         rst_n       = 1'b0;
+  logic         presetn     = 1'b0;
+  logic         cap_valid   = 1'b0;
+  logic         cap_first   = 1'b0;
+  logic [2:0]   cap_lane    = '0;
+  logic [159:0] cap_data    = '0;
+  logic         tap_ready   = 1'b0;
+  logic [11:0]  paddr       = '0;
+  logic         psel        = 1'b0;
+  logic         penable     = 1'b0;
+  logic         pwrite      = 1'b0;
+  logic [31:0]  pwdata      = '0;
+  logic [3:0]   pstrb       = '0;
+  logic [3:0]   pt_in_valid = 4'h0;
 
   wire          cap_req;
   wire  [2:0]   cap_req_lane;
@@ -81,7 +82,7 @@ module reset_x_tb;
     .tap_addr     (tap_addr),
     .tap_value    (tap_value),
     .tap_ready    (tap_ready),
-    .pt_in_valid  (4'd0),
+    .pt_in_valid  (pt_in_valid),
     .pt_in_data   (384'd0),
     .pt_out_valid (pt_out_valid),
     .pt_out_data  (pt_out_data),
@@ -111,6 +112,7 @@ module reset_x_tb;
   int     apb_edges    = 0;
   longint core_checked = 0;
   longint apb_checked  = 0;
+  longint pt_checked   = 0;
   int     bursts       = 0;
   int     transfers    = 0;
   int     accesses     = 0;
@@ -163,12 +165,34 @@ module reset_x_tb;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Pass-through: known valids from the neighbour, judged from the second edge
+  // ---------------------------------------------------------------------------
+
+  // The stages have no reset, so the check runs through every reset. The
+  // second falling edge follows the second rising edge.
+  int         clk_falls = 0;
+  logic [3:0] pt_sent   = 4'h0;
+
+  always @(negedge clk) begin
+    if (++clk_falls >= 2) begin
+      pt_checked++;
+      if ($isunknown(pt_out_valid))
+        fail($sformatf("pt_out_valid is %b", pt_out_valid));
+      if (pt_out_valid !== pt_sent)
+        fail($sformatf("pt_out_valid is %b, pt_in_valid two edges before was %b", pt_out_valid, pt_sent));
+    end
+
+    pt_sent     = pt_in_valid;
+    pt_in_valid = pt_in_valid + 4'd5;
+  end
+
   // The outputs before any reset has acted show that the run starts unknown
   string start_state = "";
 
   initial begin
     @(negedge clk);
-    start_state = $sformatf("cap_req %b, tap_valid %b", cap_req, tap_valid);
+    start_state = $sformatf("cap_req %b, tap_valid %b, pt_out_valid %b", cap_req, tap_valid, pt_out_valid);
     @(negedge pclk);
     start_state = $sformatf("%s, pready %b, pslverr %b", start_state, pready, pslverr);
   end
@@ -321,9 +345,14 @@ module reset_x_tb;
     $display("outputs at start    %s", start_state);
     $display("clk edges checked   %0d", core_checked);
     $display("pclk edges checked  %0d", apb_checked);
+    $display("pass-through edges  %0d", pt_checked);
     $display("bursts sent         %0d", bursts);
     $display("tap transfers       %0d", transfers);
     $display("APB accesses        %0d (%0d with PSLVERR)", accesses, errors);
+    $display("not judged          pt_out_data, copied through the same stages as pt_out_valid");
+    $display("not judged          prdata, read data that pready marks, partly from the store, which has no reset");
+    $display("not judged          scan_out, defined in scan shift only (tied low in the RTL, chain ends in the netlist)");
+    $display("not judged          tap_addr and tap_value while tap_valid is low");
     $display("RESET_X PASS");
     $finish;
   end
