@@ -109,3 +109,56 @@ scheme = "qualified"
 from   = ["u_apb_bridge.ack_rdata_q", "u_apb_bridge.ack_err_q"]
 to     = ["u_apb_bridge.prdata_q", "u_apb_bridge.pslverr_q"]
 reason = "the core side holds read data and error from bus_done until the next access; the APB side samples them through a clock gate enabled by the synchronised acknowledge"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Own checks on the routed database
+[[fault]]
+name    = "scan_chains_crossed"
+build   = "python3 tests/faults/damage.py cross-scan build/flow/genk_ae/results/asap7/genk_ae/base/6_final.v build/flow/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
+command = "make -f scripts/checks.mk scan-shift CHECK_DEF=build/flow/genk_ae/results/asap7/genk_ae/base/6_final.def CHECK_NETLIST=build/flow/genk_ae/results/asap7/genk_ae/base/6_final.v"
+says    = "SCAN FAIL"
+needs   = ["build/flow/genk_ae/results/asap7/genk_ae/base/6_final.v"]
+
+[[fault]]
+patch   = "tests/faults/capture_request_reset.patch"
+command = "make -f scripts/checks.mk reset-x CHECK_DEF=build/flow/genk_ae/results/asap7/genk_ae/base/6_final.def CHECK_NETLIST=build/flow/genk_ae/results/asap7/genk_ae/base/6_final.v"
+says    = "RESET_X FAIL cap_req is x"
+needs   = ["build/flow/genk_ae/results/asap7/genk_ae/base/6_final.v"]
+
+[[fault]]
+name    = "macros_dropped"
+build   = "python3 tests/faults/damage.py drop-macros build/flow/genk_ae/floorplan.def"
+command = "make -f scripts/checks.mk utilization FLOORPLAN_DEF=build/flow/genk_ae/floorplan.def"
+says    = "MISS  utilization at the floorplan"
+needs   = ["build/flow/genk_ae/floorplan.def"]
+
+[[fault]]
+name    = "slvt_heavy"
+build   = "python3 tests/faults/damage.py slvt build/flow/genk_ae/results/asap7/genk_ae/base/6_final.v"
+command = "make -f scripts/checks.mk slvt-share CHECK_DEF=build/flow/genk_ae/results/asap7/genk_ae/base/6_final.def CHECK_NETLIST=build/flow/genk_ae/results/asap7/genk_ae/base/6_final.v"
+says    = "MISS  6_final.v: SLVT share"
+needs   = ["build/flow/genk_ae/results/asap7/genk_ae/base/6_final.v"]
+
+[[fault]]
+name    = "slice_register_moved"
+build   = "python3 tests/faults/damage.py move-slice build/flow/genk_ae/results/asap7/genk_ae/base/6_final.def build/flow/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk slice-distance CHECK_DEF=build/flow/genk_ae/results/asap7/genk_ae/base/6_final.def"
+says    = "of their sites (1 farther)"
+
+# Design hazards
+[[fault]]
+patch = "tests/faults/passthru_one_stage.patch"
+fails = "bench"
+
+# The crossing search needs no layout, so the synthesised netlist is
+# written over the final DEF of the copy. The fault is planted at a
+# release only, since with the clean crossing search it takes three and a
+# half minutes.
+[[fault]]
+patch   = "tests/faults/sync_one_stage.patch"
+build   = "make synth && openroad -exit -no_init -threads 1 tests/faults/synth_def.tcl"
+fails   = "crossings:synchroniser/u_apb_bridge.req_q"
+release = true
