@@ -30,8 +30,11 @@ reference = $(GATESYN) ref --top genk_ae --remove-port scan_out $(foreach l,$(3)
 # so the flops without a scan twin are barred here, on the command line.
 # The platform also bars SDF*, which would stop repairs from sizing the
 # scan flops that the swap puts in. Clock gates stay barred, since the RTL
-# places its own.
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+# places its own. Of the weak cells that the platform bars, the delay cells
+# HB1xp67 to HB4xp67 are freed for hold repair, where one of them replaces a
+# string of buffers.
+LAYOUT_WEAK_CELLS = A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+LAYOUT_DONT_USE   = *x1p*_ASAP7* $(LAYOUT_WEAK_CELLS) ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 # The tree builder's own options replace the stock ones. It spends skew on
 # timing unless -max_skew bounds it. The buffer list and the bound come
