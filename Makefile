@@ -93,7 +93,7 @@ $(SLICE_TCL): $(FLOORPLAN_DEF) flow/slice_place.py
 
 place: $(PLACED_DEF)
 
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(SLICE_TCL) flow/config.mk flow/scan_stitch.tcl \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(SLICE_TCL) flow/config.mk flow/scan_stitch.tcl flow/scan_clock.tcl \
                flow/place_reports.tcl flow/congestion.tcl flow/picture.tcl tools/tools.mk
 
 $(PNR_DIR)/place.sha: $(RESULTS)/2_floorplan.odb $(SLICE_TCL) FORCE
@@ -113,7 +113,8 @@ $(PLACED_DEF): $(PNR_DIR)/place.sha
 # ---------------------------------------------------------------------------
 
 CTS_ODB    = $(RESULTS)/4_cts.odb
-CTS_INPUTS = $(PLACED_DEF) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl $(SDC_FUNC) tools/tools.mk
+CTS_INPUTS = $(PLACED_DEF) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl \
+             flow/scan_clock.tcl $(SDC_FUNC) tools/tools.mk
 
 cts: $(CTS_ODB)
 

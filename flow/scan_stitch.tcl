@@ -14,29 +14,7 @@ set block  [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set bus_clock_port $::env(SCAN_BUS_CLOCK)
 
-# Follows a clock net back through clock gates and buffers to its port.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return "" }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source $::env(LAYOUT_DIR)/scan_clock.tcl
 
 # A buffer between a scan port and the chain, next to the port, as every
 # other port has one from the flow's port buffering.
