@@ -58,14 +58,35 @@ foreach net $tree_nets {
   if {$at ne ""} { lappend starts [list $at $net {*}$place] }
 }
 
+# Earliest clock arrival at the registers that drive a macro's inputs. Some
+# of them sit behind clock gates whose branches run ahead of the tree's
+# mean, and the hold into the macro goes by the earliest of them.
+proc fanin_arrival {name corner} {
+  set inputs {}
+  foreach pin [get_pins "$name/*"] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  set earliest ""
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $start direction] ne "input" || [get_property $start lib_pin_name] ne "CLK"} continue
+    set at [clock_arrival $start $corner]
+    if {$at ne "" && ($earliest eq "" || $at < $earliest)} { set earliest $at }
+  }
+  return $earliest
+}
+
 # The macros need 50 ps of input hold at every corner. Each hangs on its own
-# buffer, fed from the tree net that brings its clock pin closest to 45 ps
-# before the registers' mean arrival at the slow corner. The nets tried are
-# the six nearest the macro among those that start 15 to 80 ps before that
-# aim, since a far net costs more wire delay than a buffer.
-set offset   45.0
-set mean     [mean_clock_arrival clk $slow]
-set target   [expr {$mean - $offset}]
+# buffer, fed from the tree net that brings its clock pin closest to 70 ps
+# before the earliest register that drives its inputs, at the slow corner.
+# The fast corner's tree is about 0.6 times as long, so about 40 ps remain
+# there, which with a register's clock to output covers most of the hold
+# without a delay cell. Read data leaves 218 ps after the macro's clock, so
+# the capturing registers keep their hold. The nets tried
+# are the six nearest the macro among those that start 15 to 80 ps before
+# that aim, since a far net costs more wire delay than a buffer.
+set offset   70.0
 set buffer   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set branches {}
 
@@ -73,6 +94,11 @@ foreach name $::sram_clock_pins {
   set inst  [$block findInst $name]
   set pin   [$inst findITerm clk]
   set plain [string map {\\ {} [ _ ] {} . _} $name]
+  set drivers [fanin_arrival $name $slow]
+  if {$drivers eq ""} {
+    utl::error FLW 931 "no registers drive the inputs of $name"
+  }
+  set target [expr {$drivers - $offset}]
 
   set branch_net [odb::dbNet_create $block "sram_clock_$plain"]
   $branch_net setSigType CLOCK
@@ -116,12 +142,14 @@ set report [open $reports/cts_sram_clock.txt w]
 foreach corner $corners {
   puts $report [format "%-6s register mean arrival %7.1f ps" $corner [mean_clock_arrival clk $corner]]
 }
+puts $report "macro clock ahead of the register mean and of the earliest register that drives its inputs (ps)"
 foreach branch $branches {
   lassign $branch name net
-  set line [format "%-44s from %-28s" [string map {\\ {}} $name] $net]
+  set line [format "%-38s from %-22s" [string map {\\ {}} $name] $net]
   foreach corner $corners {
-    set ahead [expr {[mean_clock_arrival clk $corner] - [clock_arrival [get_pins "$name/clk"] $corner]}]
-    append line [format "  %s %5.1f ps ahead" $corner $ahead]
+    set at [clock_arrival [get_pins "$name/clk"] $corner]
+    append line [format "  %s %5.1f %5.1f" $corner [expr {[mean_clock_arrival clk $corner] - $at}] \
+      [expr {[fanin_arrival $name $corner] - $at}]]
   }
   puts $report $line
 }
