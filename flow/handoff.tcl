@@ -38,6 +38,14 @@ read_spef $::env(HANDOFF_SPEF)
 
 write_timing_model -library_name genk_ae_$corner $out_dir/genk_ae_$corner.lib
 
+# The port budgets count from the registers' mean clock arrival, which the
+# model does not carry, so it is written beside it
+set arrivals [open $out_dir/genk_ae_$corner.arrival w]
+foreach clock {clk pclk} {
+  puts $arrivals [format "%-5s %8.2f" $clock [mean_clock_arrival $clock]]
+}
+close $arrivals
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/genk_ae.lef
 }

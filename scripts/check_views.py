@@ -839,6 +839,20 @@ def read_sdc(path, bits):
 # Liberty timing against the port budgets
 # ---------------------------------------------------------------------------
 
+def read_arrivals(path):
+    """Mean clock arrival at the registers, by clock, written beside a model."""
+    arrivals = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 2:
+                raise ReadError("%s, line %d: unparsed" % (path, number))
+            arrivals[words[0]] = float(words[1])
+    if not arrivals:
+        raise ReadError("%s: no arrivals" % path)
+    return arrivals
+
+
 def check_liberty_timing(report, views, sdc, ports, slew, reached, unloaded):
     bits = port_bits(ports)
     setup_view, hold_view = views[SETUP_CORNER], views[HOLD_CORNER]
@@ -848,9 +862,8 @@ def check_liberty_timing(report, views, sdc, ports, slew, reached, unloaded):
     point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
              "input_net_transition": slew, "total_output_net_capacitance": load}
 
-    print("Rules. The budgets count from the mean clock arrival at the registers. The")
-    print("model holds no mean, so the midpoint of its min and max clock tree paths")
-    print("(A) stands in for it. Tables are read at %g ps slew on clock and data pins" % slew)
+    print("Rules. The budgets count from the mean clock arrival at the registers (A),")
+    print("which the views give beside each model. Tables are read at %g ps slew on clock and data pins" % slew)
     print("and at the constraints' load of %g fF on top of each output's own. Times in ps." % load)
     print("  setup at %s, input:  A + input delay + setup <= period - %g" % (SETUP_CORNER, setup_margin))
     print("  setup at %s, output: clock to output - A + output delay <= period - %g" % (SETUP_CORNER, setup_margin))
@@ -864,7 +877,7 @@ def check_liberty_timing(report, views, sdc, ports, slew, reached, unloaded):
         for clock in sorted(sdc.periods):
             lowest = view.tree_path(clock, "min_clock_tree_path", point)
             highest = view.tree_path(clock, "max_clock_tree_path", point)
-            arrival[corner, clock] = (lowest + highest) / 2
+            arrival[corner, clock] = view.mean_arrival[clock]
             report.detail("%s %-5s clock tree path %6.1f to %6.1f, A = %6.1f" % (
                 corner, clock, lowest, highest, arrival[corner, clock]))
 
@@ -1384,6 +1397,7 @@ def main():
     # Files
     report.section("Files in %s" % handoff)
     names = ["%s.gds" % top, "%s.lef" % top] + ["%s_%s.lib" % (top, c) for c in CORNERS] + \
+        ["%s_%s.arrival" % (top, c) for c in CORNERS] + \
         ["%s.v" % top] + ["%s_%s.sdc" % (top, m) for m in modes]
     for name in names:
         path = os.path.join(handoff, name)
@@ -1461,6 +1475,9 @@ def main():
             continue
         view = guarded(LibertyView, path, top)
         if view is None:
+            continue
+        view.mean_arrival = guarded(read_arrivals, os.path.join(handoff, "%s_%s.arrival" % (top, corner)))
+        if view.mean_arrival is None:
             continue
         views[corner] = view
         report.expect(view.name == "%s_%s" % (top, corner), "%s: parsed library %s, nominal %s V, %s C, area %s um2"
