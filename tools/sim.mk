@@ -5,6 +5,8 @@
 POPPY   ?= poppy
 THREADS ?= 4
 
+tool_commands += $(POPPY)
+
 # Four states and zero delay. The timescale applies only to sources that set
 # none (the SRAM and clock-gate models).
 SIM_OPTIONS = --threads $(THREADS) --seed 1 --timescale 1ps/1ps

@@ -6,7 +6,7 @@ GATESYN   ?= gatesyn
 LAYPNR    ?= /usr/local/bin/laypnr
 EQCHECK   ?= eqcheck
 OPENROAD  ?= openroad
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 4
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -72,5 +72,8 @@ prove = cd -P $(1) && $(EQCHECK) --config job.yaml
 # ---------------------------------------------------------------------------
 # Versions
 # ---------------------------------------------------------------------------
+
+# Commands that CI must find before it starts
+tool_commands += $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD)
 
 tool_versions = $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version
