@@ -239,8 +239,10 @@ views: $(HANDOFF_DIR)/genk_ae.lef
 # Checks
 # ---------------------------------------------------------------------------
 
+SIGNOFF_CORES ?=
+
 early: $(PLACED_DEF)
-	signoff run signoff/genk_ae.toml --early $(PLACED_DEF)
+	signoff run signoff/genk_ae.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \

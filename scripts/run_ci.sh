@@ -36,17 +36,20 @@ signoff_partial() {
 # Function
 # ---------------------------------------------------------------------------
 
-check signoff_fn signoff_partial signoff run signoff/genk_ae.toml --only lock,design,bench,mutants,coverage
+threads=4
+
+check signoff_fn signoff_partial signoff run -j $threads signoff/genk_ae.toml --only lock,design,bench,mutants,coverage
 check model python3 -m pytest -q tests
 
 # ---------------------------------------------------------------------------
 # Flow through placement
 # ---------------------------------------------------------------------------
 
-check flow make flow-ci
-check equivalence make equivalence
-check early signoff_partial make --no-print-directory early
-check own make --no-print-directory -f scripts/checks.mk own-checks
+check flow make flow-ci THREADS=$threads
+check equivalence make equivalence THREADS=$threads
+
+check early signoff_partial make --no-print-directory early THREADS=$threads SIGNOFF_CORES=$threads
+check own make --no-print-directory -f scripts/checks.mk own-checks THREADS=$threads
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
