@@ -5,8 +5,9 @@
 # Stitching by place after global placement puts stage and next stage on
 # different leaves of the tree, whose skew and derates need a hold buffer on
 # most links. Once the tree stands, each domain's flops are ordered leaf by
-# leaf, so that consecutive stages share a leaf and only a leaf change
-# crosses. Chains keep their ports, count and length, and the bus clock's
+# leaf in the tree's own depth-first order, so that consecutive stages share
+# a leaf, and a leaf change mostly goes to a sibling leaf with little of the
+# tree apart. Chains keep their ports, count and length, and the bus clock's
 # flops keep their own chain.
 
 set block   [ord::get_db_block]
@@ -143,49 +144,52 @@ proc leaf_tour {flops x y} {
   return $tour
 }
 
-# Leaves sorted by their centre's x are dealt into one vertical strip for
-# each chain. Within a strip the leaves run down its west half from the
-# north edge, where the scan ports are, and back up its east half.
-proc order_by_leaf {flops strips} {
+# Leaf nets of a clock tree in depth-first order, through its buffers and
+# clock gates, so that consecutive leaves share as much of the tree as they
+# can. Branches are taken from west to east.
+proc tree_leaves {net} {
+  set children {}
+  set sinks    0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_scan_flop $inst]} {
+      incr sinks
+    } elseif {[string match ICG* $master]} {
+      lappend children [list {*}[$inst getLocation] [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+      lappend children [list {*}[$inst getLocation] [[$inst findITerm Y] getNet]]
+    }
+  }
+  set leaves [expr {$sinks ? [list $net] : {}}]
+  foreach child [lsort -integer -index 0 [lsort -integer -index 1 $children]] {
+    if {[lindex $child 2] ne "NULL"} {
+      lappend leaves {*}[tree_leaves [lindex $child 2]]
+    }
+  }
+  return $leaves
+}
+
+# A domain's flops, leaf by leaf in the tree's order
+proc order_by_leaf {flops root} {
   set leaves [dict create]
   foreach inst $flops {
     lassign [$inst getLocation] x y
     dict lappend leaves [[$inst findITerm CLK] getNet] [list $x $y $inst]
   }
-  set centres {}
-  dict for {net members} $leaves {
-    set sx 0.0
-    set sy 0.0
-    foreach member $members {
-      set sx [expr {$sx + [lindex $member 0]}]
-      set sy [expr {$sy + [lindex $member 1]}]
-    }
-    set count [llength $members]
-    lappend centres [list [expr {$sx / $count}] [expr {$sy / $count}] $net $count]
-  }
-
-  set total [llength $flops]
-  set share [expr {double($total) / $strips}]
-  set dealt [lrepeat $strips {}]
-  set before 0
-  foreach centre [lsort -real -index 0 $centres] {
-    set strip [expr {min($strips - 1, int(($before + [lindex $centre 3] / 2.0) / $share))}]
-    lset dealt $strip [concat [lindex $dealt $strip] [list $centre]]
-    incr before [lindex $centre 3]
-  }
-
   set order {}
-  set x 0.0
-  set y 1.0e9
-  foreach strip $dealt {
-    set half [expr {[llength $strip] / 2}]
-    set west [lsort -real -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set east [lsort -real -increasing -index 1 [lrange $strip $half end]]
-    foreach centre [concat $west $east] {
-      set tour [leaf_tour [dict get $leaves [lindex $centre 2]] $x $y]
-      lassign [[lindex $tour end] getLocation] x y
-      lappend order {*}$tour
-    }
+  set x     0.0
+  set y     1.0e9
+  foreach net [tree_leaves [[[ord::get_db_block] findBTerm $root] getNet]] {
+    if {![dict exists $leaves $net]} continue
+    set tour [leaf_tour [dict get $leaves $net] $x $y]
+    lassign [[lindex $tour end] getLocation] x y
+    lappend order {*}$tour
+    dict unset leaves $net
+  }
+  if {[dict size $leaves]} {
+    utl::error FLW 944 "[dict size $leaves] leaves of $root not reached through the tree"
   }
   return $order
 }
@@ -202,7 +206,7 @@ dict for {root members} $groups {
   foreach chain $members {
     lappend flops {*}[lindex [lindex $stitched $chain] 1]
   }
-  set order [order_by_leaf $flops [llength $members]]
+  set order [order_by_leaf $flops $root]
   set size  [expr {int(ceil([llength $order] / double([llength $members])))}]
   set k 0
   foreach chain $members {
