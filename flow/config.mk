@@ -91,7 +91,9 @@ export CTS_MAX_SKEW           = 25
 
 # Repairs aim past zero, because sign-off's extracted timing can read a few
 # ps worse than the flow's estimates, hold at the fast corner most of all.
-export HOLD_SLACK_MARGIN      = 10
+# The pass-through inputs bind hold at FF, and sign-off reads them about
+# 6 ps below the flow, so hold aims at 12 ps to keep 5 ps in sign-off.
+export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 5
 
 # ---------------------------------------------------------------------------
