@@ -1,0 +1,195 @@
+.. ---------------------------------------------------------------------------
+.. hold_by_leaf.rst : hold repair at its cause, scan order and SRAM clocks
+.. ---------------------------------------------------------------------------
+
+==========================================
+Hold repair at its cause: scan and SRAMs
+==========================================
+
+1. Measurement
+==============
+
+The routed block of run grid_fix held 6,619 hold cells among its 45,264
+placed cells. Each was followed through later hold cells, buffers and
+inverters to the pins that it delays (``scripts/hold_cells.py`` on the final
+netlist of a rebuild of commit d6672ec, which repeats grid_fix). The largest
+groups are listed in the following table.
+
+=================================  =====
+Pins delayed                       Cells
+=================================  =====
+Scan inputs (SI)                   4,196
+SRAM write data (wd_in)            701
+Capture registers                  669
+Pass-through registers             383
+Error generator registers          303
+Other                              367
+=================================  =====
+
+The hold slack of every shift link was measured in the clock-tree step,
+after the tree and the SRAM branch and before any repair, at the worse of
+the two corners (FF in every case), with the 8 ps hold uncertainty, 5%
+derates and the common-path credit, on placement parasitics
+(cts_scan_links.txt). The flow repaired to a margin of 10 ps, and repairs
+to 12 ps since the last step of section 2. A link counts as on one leaf
+when both stages are clocked from the same leaf net.
+
+=============  ======  =====  =====  ======  ===========  ===========
+Links          Count   Worst  10%    Median  Under 10 ps  Under 12 ps
+=============  ======  =====  =====  ======  ===========  ===========
+Same leaf      3,208   +12.7  +15.4  +20.9   0            0
+Across leaves  5,543   -11.1  -0.4   +8.2    3,427        3,912
+=============  ======  =====  =====  ======  ===========  ===========
+
+A link on one leaf meets the margin without a delay cell, since the 31 ps of
+clock to output at FF covers the uncertainty and the flop's hold with only
+the leaf net's wire apart. A link across leaves carries the derates of every
+tree stage below the common point, about 8 to 10 ps, and the leaves' skew.
+Stitching by place after global placement left most links across leaves,
+which gave the 4,196 cells on scan inputs.
+
+The SRAM group had a cause of its own. The macros need 50 ps of input hold
+at every corner, and the branch aimed their clocks 45 ps before the
+registers' mean arrival at SS. The write data of the banks comes partly from
+registers behind clock gates whose branches run up to 17 ps ahead of that
+mean, so at FF a macro led its own drivers by as little as 13 ps, and about
+700 write-data bits got a delay cell.
+
+2. Fixes
+========
+
+Four changes were tried in turn on a copy of the build, each taken through
+routing. The hold cells of each routed block are given in the following
+table, with the flow's own slacks after global routing (SS setup and FF
+hold, estimated parasitics).
+
+====  ===============================================  ==========  ======  =====
+Run   Change                                           Hold cells  WNS ps  Hold
+====  ===============================================  ==========  ======  =====
+0     none (grid_fix)                                  6,619       n/a     n/a
+1     scan order by leaf, in vertical strips           3,080       +24.2   +10.0
+2     1 and the delay cells HB1xp67 to HB4xp67 freed   2,693       +25.7   +10.2
+3     2 and the SRAM aim from the macro's input cone   2,657       +21.6   +10.2
+      (mean of its drivers, 45 ps)
+4     2 and the aim 60 ps before the earliest driver   2,247       +26.9   +10.6
+5     2 and the aim 70 ps before the earliest driver   2,245       +21.6   +11.1
+6     5 with a BUFx12f branch buffer                   stopped     n/a     n/a
+7     5 with leaf changes ordered by arrival           2,165       +23.1   +10.1
+8     5 with the scan order in the tree's depth-first  1,891       +24.9   +10.6
+      order
+9     8 with hold repaired to 12 ps (the closure       1,905       +23.7   +12.0
+      layout, run hold_by_leaf)
+====  ===============================================  ==========  ======  =====
+
+Run 1 reordered each domain's flops leaf by leaf after the tree, in the
+vertical strips of the first stitching, and cut them into the same sixteen
+chains. Only 454 links then crossed leaves, but 206 of them stayed under the
+margin (worst -10.5 ps), because neighbouring leaves in a strip often hang on
+different branches of the tree.
+
+Run 2 freed the kit's four delay cells for hold repair. The platform bars
+every weak cell, so repair had strung BUFx2 and BUFx4 cells; the weak cells
+stay barred by name prefix.
+
+Runs 3 to 5 set each macro's aim from the registers of its own input cone.
+The earliest of them binds, and 60 and 70 ps gave the same count; 70 ps is
+kept, since it leaves 33 to 46 ps of lead at FF against 25 to 39 at 60 ps.
+Run 6, with a stronger branch buffer, brought the macros' clocks no earlier
+(the clock-tree repair added 1,464 cells against 1,010) and was stopped
+before routing.
+
+Run 7 weighed each leaf change by the rise of clock arrival at FF, so that
+a link goes from a later leaf to an earlier one. It cut the links under the
+margin only from 202 to 195: the derates below the common point, not the
+mean arrivals, set their slack.
+
+Run 8 walks the clock tree depth first, through its buffers and clock gates,
+and takes the leaves in that order, so that a leaf change mostly goes to a
+sibling leaf with little of the tree apart. The links then measure as
+follows.
+
+=============  ======  =====  =====  ======  ===========  ===========
+Links          Count   Worst  10%    Median  Under 10 ps  Under 12 ps
+=============  ======  =====  =====  ======  ===========  ===========
+Same leaf      8,306   +12.7  +15.6  +19.2   0            0
+Across leaves  446     +6.2   +12.2  +23.7   25           43
+=============  ======  =====  =====  ======  ===========  ===========
+
+The links under the margin need one delay cell each at most, which is the
+floor of this tree: 38 cells were left on scan inputs at 10 ps, and 55 at
+12 ps.
+
+The whole sign-off run on run 8 passed, but read +4.85 ps of hold at FF on
+the pass-through inputs, under the 5 ps that the closure asks for, where
+the flow had repaired to its 10 ps margin. The budget's reference, the
+registers' mean clock arrival, comes out earlier in sign-off's extraction
+than in the flow's estimate, and the stage-1 registers hang on late leaves.
+Run 9 repairs hold to 12 ps. It added 14 hold cells, and sign-off read
++6.9 ps of hold and +45.4 ps of setup on it.
+
+3. Hold cells left
+==================
+
+The closure layout holds 1,905 hold cells (1,508 HB1xp67, 127 HB2xp67, 254
+HB3xp67, 15 HB4xp67 and one BUFx2), 71% fewer than the 6,619 BUFx2 and BUFx4
+cells of grid_fix. The groups are given in the following table.
+
+=================================  ========  =======
+Pins delayed                       grid_fix  Closure
+=================================  ========  =======
+Scan inputs (SI)                   4,196     55
+SRAM write data (wd_in)            701       190
+Capture registers                  669       605
+Pass-through registers             383       195
+Error generator registers          303       313
+Reader registers                   88        203
+Correlator registers               28        174
+Other                              251       170
+Total                              6,619     1,905
+=================================  ========  =======
+
+The capture and pass-through groups are mostly the port inputs. Their
+budgets give a minimum input delay of zero from the registers' mean
+arrival, so a bit whose register is clocked after the mean needs a delay
+cell, one a bit at most. The 160 capture data bits and 388 pass-through bits
+set a floor of that order. The error generator, reader and correlator groups
+are functional register-to-register paths with no logic between, such as the
+symbol windows, whose two ends sit on different leaves. The tree builder
+clusters by place, not by these pairs, and no change of the scan order
+reaches them. The three groups grew by 271 cells between the two layouts,
+with the tree and placement that the other changes moved.
+
+4. Figures
+==========
+
+The figures of the whole sign-off runs before and after are given in the
+following table. Both ended SIGNOFF PASS. Slacks are in the functional mode,
+with extracted parasitics, 5% OCV and the uncertainty.
+
+===========================  =============  ==============
+Figure                       grid_fix       hold_by_leaf
+===========================  =============  ==============
+Placed cells                 45,264         40,509
+Hold cells                   6,619          1,905
+Cell area (um2)              7,320.8        6,877.1
+Power at TT, workload (mW)   63.92          62.76
+Wire length (um)             409,764        412,713
+Setup slack, SS (ps)         +36.0          +45.4
+Hold slack, FF (ps)          +5.5           +6.9
+Setup slack, shift, SS (ps)  +594           +586
+Static drop, VDD / VSS       1.44% / 1.51%  1.36% / 1.49%
+===========================  =============  ==============
+
+The run wrote its figures to runs/signoff.csv with ``--record``. The own
+checks and the view checks passed on the closure layout: 16 chains shift
+(the chain lengths are unchanged, the order is new), the reset runs pass on
+the RTL and the routed netlist, utilization 54.1%, SLVT 0.0% of 40,509
+cells, all 2,698 slice registers on their sites, and 111 items of the
+hand-off views.
+
+5. Not done
+===========
+
+The functional register-to-register pairs were not clustered onto shared
+leaves. The tree builder of the layout tool offers no such grouping, and a
+tree of our own was not tried.
