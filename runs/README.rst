@@ -31,6 +31,8 @@ clock_tree_route, first    clock tree  +31.9    0        +7.9     n/a          n
 clock_tree_route           GDS         +55.0    0 (c)    +5.3     0.100 / 10   2 (d)  14,881    46,347
 grid_fix                   GDS         +36.0    0        +5.5     0.099 / 15   0 (e)  14,805    45,264
 clean_signoff              GDS         +36.0    0        +5.5     0.099 / 15   0 (e)  14,805    45,264
+hold_by_leaf, run 8 (f)    GDS         +45.9    0        +4.9     n/a          0 (e)  n/a       n/a
+hold_by_leaf               GDS         +45.4    0        +6.9     0.099 / 15   0 (e)  14,361    40,509
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -41,6 +43,9 @@ clean_signoff              GDS         +36.0    0        +5.5     0.099 / 15   0
     deck's markers, all in the power grid, are listed in ``signoff_full.rst``.
 (e) Sign-off's router check, and no deck marker beyond those of stock
     blocks (``grid_fix.rst``).
+(f) Hold repaired to 10 ps; the closure layout below repairs to 12 ps. The
+    experiments before run 8 were taken to the GDS with the flow's own
+    figures only, which ``hold_by_leaf.rst`` lists with their hold cells.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -70,3 +75,10 @@ block's are sign-off's on extracted parasitics.
   passed after them.
 - ``clean_signoff.rst``: ``make signoff`` from a clean checkout, which
   rebuilt the same layout and passed every check.
+- ``hold_by_leaf.rst``: hold repair at its cause, with the scan chains
+  ordered by clock leaf, the delay cells freed and the SRAM clocks aimed
+  from their own drivers; the closure layout and its sign-off run.
+- ``drc_draws.rst``: further draws of the layout deck's windows on the
+  closure layout.
+- ``ci_bare.rst``: CI from a fresh clone in a bare environment, with the
+  packages that it installs.

@@ -31,7 +31,10 @@ scan-shift      tb/scan/scan_shift_tb.sv       every chain shifts a pattern from
                                                once for each stage
 reset-x         tb/reset_x/reset_x_tb.sv       RTL and netlist from unknown state: once a reset has acted,
                                                cap_req, cap_req_lane, tap_valid, pready and pslverr are
-                                               never unknown, nor tap_addr and tap_value while tap_valid
+                                               never unknown, nor tap_addr and tap_value while tap_valid;
+                                               from the second clk edge, pt_out_valid is never unknown
+                                               and equals pt_in_valid of two edges before (added later,
+                                               see section 6)
 utilization     scripts/check_utilization.py   standard cells and macros over the core of the floorplan
                                                DEF, 54% within one point
 slvt-share      scripts/check_slvt.py          SLVT cells at most 28% of the standard cells, in the DEF and
@@ -179,5 +182,20 @@ only. Capture, the clock gates' functional enables and the chain order
 within a chain are not tested, and the chain lengths are taken from the
 stitching report. The reset runs are zero-delay, and the netlist run uses
 the kit's RVT models under LVT names, since the kit has no others. The
-pass-through outputs and ``prdata`` are not judged, because the first have
+pass-through data and ``prdata`` are not judged, because the first has
 no reset and the second is not a control output.
+
+6. Pass-through valids
+======================
+
+The reset bench was extended to drive ``pt_in_valid`` with a known sequence
+from time zero and to judge ``pt_out_valid`` from the second ``clk`` edge on,
+through power-up and every later reset. On the RTL and on the routed
+netlist of the grid_fix layout it passed with 3,433 pass-through edges
+checked and the other figures unchanged. Three damaged copies of
+``ae_passthru.sv`` (a third stage, a second stage that never loads, and the
+valid bits rotated) each failed the RTL run; starting the check one edge
+earlier fails on the correct RTL, so the second edge is the tightest bound.
+The bench prints the outputs that it leaves unjudged with their reason:
+``pt_out_data``, ``prdata``, ``scan_out``, and ``tap_addr`` and
+``tap_value`` while ``tap_valid`` is low.

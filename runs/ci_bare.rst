@@ -1,0 +1,52 @@
+.. ---------------------------------------------------------------------------
+.. ci_bare.rst : CI from a fresh clone in a bare environment
+.. ---------------------------------------------------------------------------
+
+=========================================
+CI from a fresh clone, bare environment
+=========================================
+
+1. Cause
+========
+
+``.ci/run`` stopped with "missing tools" when a command was absent, and read
+the flow's home and the tool folder from the caller's environment. From a
+fresh clone with an empty home folder and a PATH of the system folders only,
+it gave 1 passed, 5 failed in 2 min 16 s: pip refused to install pytest into
+the system Python, and synthesis stopped on an unset ``FLOW_HOME``.
+
+2. Fix
+======
+
+``.ci/run`` now sets ``HOME`` and ``FLOW_HOME`` when they are unset and puts
+/usr/local/bin, where the machine installs its tools, ahead of /usr/bin,
+which holds an older Verilator. It installs the Debian packages behind the
+commands that it uses when a command is missing (make, bc, mawk, time,
+python3, g++ and verilator), running ``apt-get update`` only then, and pytest
+with pip (with ``--break-system-packages`` where the system Python asks for
+it) or as python3-pytest. The machine's own tools are taken from the list
+that tools/ gives, and a missing one, or a missing flow home, ends the run
+with its name and "0 passed, 1 failed". CI's checks run on four threads.
+
+3. Runs
+=======
+
+The runs are listed in the following table.
+
+=========================================  ===========  ======================
+Run                                        Time         Result
+=========================================  ===========  ======================
+Before, fresh clone, bare environment      2 min 16 s   1 passed, 5 failed
+After, fresh clone, bare environment       10 min 13 s  6 passed, 0 failed
+After, machine environment, empty HOME     8 min 30 s   6 passed, 0 failed
+=========================================  ===========  ======================
+
+In the clean-build run the checks took 290 s (sign-off's function checks on
+four cores), 113 s (flow through placement), 172 s (early checks), 25 s
+(equivalence), 3 s (model test) and 9 s (own checks).
+
+With bc hidden from PATH, ``.ci/run`` ran ``apt-get update`` and installed bc.
+With the equivalence checker and the flow home pointed at absent paths, it
+stopped with "missing machine tools" and a failed count. The non-root path
+through sudo was not tried, and pytest is now installed on this machine, so
+a later run here does not go through the install step.
