@@ -313,7 +313,8 @@ Timing and metric      9 x 9 products in two stages, then a tree and a 32-bit
 Update                 shift, saturating add and rounding in two stages
 Pass-through           pin to stage 1 and stage 2 to pin have about 300 ps each
 SRAM inputs            50 ps of hold at every corner, met by clocking the
-                       macros early (section 8.5)
+                       macros about 70 ps (SS) ahead of their drivers
+                       (section 8.5)
 =====================  =========================================================
 
 7.2 Port budgets
@@ -372,6 +373,29 @@ Core        225.072     112.590      25,341
 
 The core holds 417 rows, so every pass-through bit has a row of its own.
 
+The requirements estimate about 50,000 placed cells. ``LAGS`` = 31 is the most
+that the 5-bit tap index allows beside the phase (section 1.1), and each column
+costs about 670 synthesized cells, so the size follows from the function and
+is not padded. The routed block of run hold_by_leaf holds 40,509 placed
+cells without taps and fillers, made up as given in the following table.
+
+=========================================  ======
+Cells                                      Count
+=========================================  ======
+Synthesized with scan flops, kept          35,015
+Port buffers                               1,025
+Clock trees and the SRAM branch            635
+Setup, slew and load repair                1,899
+Hold repair                                1,905
+Scan port buffers                          30
+Placed cells                               40,509
+=========================================  ======
+
+Synthesis gives 35,488 cells, of which repair resizes or replaces 473. The
+hold cells were 6,619 before the scan chains were ordered by clock leaf and
+the SRAM clocks aimed from their own drivers (section 8.5), which put the
+earlier layouts at about 45,300 cells.
+
 8.1 Memory region
 -----------------
 
@@ -418,10 +442,26 @@ analysis a wide bank counts 3 mW and a narrow one 1 mW.
 8.5 Clock
 ---------
 
-One tree for ``clk`` serves the flops and the port registers. The SRAM clock
-pins hang on a branch of their own, about 40 to 50 ps ahead of the registers,
-which meets the macros' 50 ps input hold and costs their input paths nothing
-that they need. ``pclk`` has its own small tree.
+One tree for ``clk`` serves the flops and the port registers. ``pclk`` has
+its own small tree.
+
+The SRAM clock pins hang on a branch of their own, one buffer a macro. The
+macros need 50 ps of input hold at every corner, and their write data comes
+partly from registers behind clock gates whose branches run ahead of the
+tree's mean. Each macro's buffer is therefore fed from the tree net that brings
+its clock pin closest to 70 ps before the earliest register of its input cone
+at SS. The fast corner's tree is about 0.6 times as long, which leaves about
+33 to 46 ps there, so that a register's clock to output covers most of the
+hold without a delay cell. The input paths give the lead up from their setup,
+which they have to spare, and read data leaves 218 ps after the macro's clock,
+so its capture keeps its hold.
+
+The scan chains are stitched by place after global placement and ordered
+again once the tree stands. Each domain's flops are then taken leaf by leaf in
+the tree's depth-first order and cut into the same sixteen chains, so that
+consecutive stages share a leaf, and a leaf change mostly goes to a sibling
+leaf with little of the tree apart. A shift link then needs no hold delay
+except at a few leaf changes.
 
 9. Slice placement
 ==================
