@@ -11,42 +11,49 @@ Genk-AE Integration Notes
 
 Genk-AE is delivered as one hardened ASAP7 block, ``genk_ae``, with nine SRAM
 macros inside it. The chip holds one copy in each of its 64 octal receiver
-macros. The ports and their behaviour
-are given in the Genk-AE Interface Specification. This document gives what
-the chip's floorplan, grid, clock tree and timing need from the block.
+macros. The ports and their behaviour are given in the Genk-AE Interface
+Specification. This document gives what the chip's floorplan, grid, clock
+tree and timing need from the block. Figures come from run hold_by_leaf
+(runs/hold_by_leaf.rst), whose layout release 1.0 rebuilds.
 
 2. Views
 ========
 
 ``make handoff`` writes the views listed in the following table into
 build/flow/genk_ae/handoff/, from the routed database of ``make final``.
+``make signoff`` builds them too, and then checks them with
+scripts/check_views.py (section 9).
 
-==================  =======================================================
-File                Content
-==================  =======================================================
-genk_ae.gds         Layout with the SRAMs as black boxes (no GDS in the kit)
-genk_ae.lef         Abstract with pins, supply pins and obstructions
-genk_ae_SS.lib      Timing model at SS, 0.63 V, 100 C
-genk_ae_TT.lib      Timing model at TT
-genk_ae_FF.lib      Timing model at FF
-genk_ae.v           Routed netlist, scan stitched
-genk_ae.spef        Extracted parasitics of the routed block
-genk_ae_func.sdc    Functional constraints
-genk_ae_shift.sdc   Scan-shift constraints
-==================  =======================================================
+========================  =======================================================
+File                      Content
+========================  =======================================================
+genk_ae.gds               Layout with the SRAMs as black boxes (no GDS in the kit)
+genk_ae.lef               Abstract with pins, supply pins and obstructions
+genk_ae_SS.lib            Timing model at SS, 0.63 V, 100 C
+genk_ae_TT.lib            Timing model at TT
+genk_ae_FF.lib            Timing model at FF
+genk_ae_CORNER.arrival    Mean clock arrival at the registers, by clock, at
+                          each corner (section 6)
+genk_ae.v                 Routed netlist with the scan chains stitched
+genk_ae.spef              Extracted parasitics of the routed block
+genk_ae_func.sdc          Functional constraints
+genk_ae_shift.sdc         Scan-shift constraints
+========================  =======================================================
 
 Each timing model is written in a session of its own corner, from the
 functional constraints without their driving cell, so no model holds another
-corner's delays or the port driver in its arcs. The models leave out path
+corner's delays or the port driver in its arcs. The kit gives one set of
+extraction rules, so one SPEF serves SS, TT and FF. The models leave out path
 exceptions with ``-through`` or ``-to``, so they can be tighter than the block.
 The SRAM models have typical timing only, so every figure through them is an
-estimate. The slice-placement generator (flow/slice_place.py) is part of the
-hand-off and runs again on every resynthesis.
+estimate. No port reaches an SRAM without a register between, so no port arc
+of the models rests on them.
 
 3. Outline and pins
 ===================
 
-The outline is given in the following table.
+The outline is a 2:1 rectangle, fixed at RTL freeze by 54% utilization. It
+is given in the following table.
 
 ========  ==========  ===========  ===========
 Outline   Width (um)  Height (um)  Area (um2)
@@ -58,60 +65,164 @@ Core      225.072     112.590      25,341
 The pins are placed by edge as listed in the following table. The
 pass-through pins of bit ``i`` (data 0 to 383, then the four valids) sit at
 the same height on both edges, one 0.27 um row apart from bit to bit, so the
-neighbour's transmit bus can abut in bit order on both sides.
+neighbour's transmit bus can abut in bit order on both sides. flow/pins.tcl
+places them and gives the order along each edge.
 
-=======  ================================================  ======
-Edge     Ports                                             Layer
-=======  ================================================  ======
-West     pt_in_data, pt_in_valid, in bit order             M6
-East     pt_out_data, pt_out_valid, in bit order           M6
-South    capture port (west half), tap port (east half)    M5
-North    scan, clk, rst_n, then APB with pclk and presetn  M5
-=======  ================================================  ======
+=======  ================================================  ======  =====
+Edge     Ports                                             Layer   Pins
+=======  ================================================  ======  =====
+West     pt_in_data, pt_in_valid, in bit order             M6      388
+East     pt_out_data, pt_out_valid, in bit order           M6      388
+South    capture port (west half), tap port (east half)    M5      189
+North    scan, clk, rst_n, then APB with pclk and presetn  M5      125
+=======  ================================================  ======  =====
 
-Signals use M2 to M7 inside the block. M8 and M9 carry its power grid, so a
-chip route over the block uses M8 or above only where the grid leaves room,
-and never lands on the block's straps.
+Signals use M2 to M7 inside the block. The abstract covers M1 to M9 with
+obstructions over the whole die, the supply straps included, so a chip route
+does not cross the block. The chip grid reaches the block only at its M9
+supply pins.
 
 4. Power
 ========
 
-The supply pins VDD and VSS are M9 straps 1.6 um wide, in pairs every
-21.6 um from the west edge to within 4 um of the east edge. The chip grid
-should connect to every pair. With the block fed at all its M9 straps,
-sign-off reads a static drop of 1.44% on VDD and 1.51% on VSS at the
-workload's power of 63.9 mW at TT, of which the SRAMs count 45.0 mW (run
-grid_fix). The chip's own drop adds to these figures, so the chip grid
-must stay within the rest of its budget at the block's pins. The SRAM power
-rests on the specification's estimates (3 mW a wide bank, 1 mW a narrow one)
-and their typical-only models.
+The supply pins VDD and VSS are 11 M9 straps each, 1.6 um wide, in pairs
+every 21.6 um from the west edge to within 4 um of the east edge. The chip
+grid should connect to every pair. With the block fed at all its M9 straps,
+sign-off reads the static drop given in the following table at the
+workload's power at TT. The chip's own drop adds to these figures, so the
+chip grid must stay within the rest of the 2% budget at the block's pins.
 
-5. Clocks and timing
+=====================  ===========
+Figure                 Value
+=====================  ===========
+Power at TT, workload  62.8 mW
+Of which SRAMs         45.0 mW
+Static drop, VDD       1.36%
+Static drop, VSS       1.49%
+=====================  ===========
+
+The SRAM power rests on the specification's estimates (3 mW a wide bank,
+1 mW a narrow one) and their typical-only models.
+
+5. Clocks and resets
 ====================
 
-The mean clock arrival at the registers (run grid_fix) is given in the
-following table. The port budgets of the Genk-AE Background Adaptation Engine
-specification count from these arrivals, so the chip's tree should bring its
-own port registers to the same arrival at each corner.
+``clk`` (903 ps) and ``pclk`` (5.0 ns) are asynchronous to each other. Each
+has its own tree inside the block. The SRAM clock pins hang on a branch of
+their own, fed about 70 ps at SS before the earliest register that drives
+each macro's inputs, for the macros' 50 ps of input hold.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+asynchronous at the pins, bounded by one ``clk`` period from the pin, and
+synchronized inside. The behaviour of each domain's reset alone is given in
+the following table, from section 7 of the Genk-AE Interface Specification.
+
+==================  ==========================================================
+Reset               Behaviour
+==================  ==========================================================
+``rst_n`` alone     The core domain returns every register to its reset
+                    value, so the engine is disabled, empties its halves,
+                    accumulators and update unit, ignores capture words with
+                    ``cap_req`` low and withdraws a pending tap transfer, for
+                    at least 16 ``clk`` cycles after ``rst_n`` rises plus two
+                    of synchronization. The coefficient store keeps its
+                    contents. APB accesses meanwhile end with PSLVERR and
+                    read data 0.
+``presetn`` alone   The APB outputs are PREADY 0, PSLVERR 0 and PRDATA 0, and
+                    an access that the core side is serving is dropped without
+                    acknowledgement. The core domain keeps running.
+Pass-through        Takes neither reset. It is unknown for two ``clk`` edges
+                    after power-up and then follows its inputs two edges late.
+==================  ==========================================================
+
+In scan shift both clocks run at 5.0 ns with ``scan_en`` high. Chains 0 to 14
+shift on ``clk`` and chain 15 on ``pclk``, and each stage inverts, because the
+kit's scan flop has only an inverted output. After the clock tree the chains
+are ordered leaf by leaf in the tree's order, so the chip's pattern generator
+must read the chain order from the routed netlist.
+
+6. Port timing
+==============
+
+The port budgets of the specification are given in the following table. Each
+counts from the mean clock arrival at the block's registers, with a minimum
+delay of zero from that arrival.
+
+=================  ==========  ===========  ===========
+Ports              Clock       Input (ps)   Output (ps)
+=================  ==========  ===========  ===========
+Capture port       clk         361          361
+Tap port           clk         407          407
+Pass-through       clk         452          452
+APB                pclk        2,250        2,250
+=================  ==========  ===========  ===========
+
+The timing models hold the arcs from the clock pins, with the tree's latency
+inside them, and not the mean arrival, so that is written beside each model
+(genk_ae_CORNER.arrival). The values of the release are given in the
+following table. The chip's tree should bring its own port registers to the
+same arrival at each corner, or the budgets shift by the difference.
 
 =====  ========  ========  ========
 Clock  SS (ps)   TT (ps)   FF (ps)
 =====  ========  ========  ========
-clk    231       170       137
-pclk   124       91        73
+clk    208.7     155.6     126.0
+pclk   92.5      69.1      56.0
 =====  ========  ========  ========
 
-Inside the block, the SRAM clock pins are fed about 34 to 51 ps ahead of the
-registers at SS, to give the macros their 50 ps of input hold. ``rst_n`` and
-``presetn`` are asynchronous and bounded by one ``clk`` period from the pin.
-``clk`` and ``pclk`` are asynchronous to each other. In scan shift both clocks
-run at 5.0 ns with ``scan_en`` high. Chains 0 to 14 shift on ``clk`` and
-chain 15 on ``pclk``, and each stage inverts, because the kit's scan flop has
-only an inverted output.
+With these arrivals the models meet every budget: the tightest input setup
+at SS is ``pt_in_data`` (661 of 876 ps), and the tightest input hold at FF is
+``pt_in_data[73]`` (106.5 ps of hold against 117.9 ps of arrival less the
+8 ps uncertainty).
 
-6. Open points
-==============
+7. SRAMs
+========
 
-The DRC deck of the kit runs on a sample of 56 of the 276 windows of the
-block. Current density is not judged, since the kit gives no limit. Both
-remain for a chip-level check.
+The nine macros are the kit's ``fakeram_256x128`` (four sample banks) and
+``fakeram7_256x32`` (four decision banks and the coefficient store). The kit
+gives them no GDS, so the block's GDS holds them as empty cells of those
+names, placed at their LEF positions. The chip's GDS merge must supply their
+layout. Their timing and power models are typical-only.
+
+8. Slice-placement generator
+============================
+
+flow/slice_place.py places the correlator columns' registers and both
+pass-through stages as bit-ordered slice columns. It reads the floorplan DEF
+(which holds the swapped netlist's register names and the pin places) and
+the kit's LEFs, and writes a Tcl script of ``place_cell`` commands that the
+global placement step sources, and a table of every scripted register with
+its site (slice_sites.tsv). It must run again on every resynthesis, since
+register names come from the netlist; ``make`` does that whenever the
+floorplan changes::
+
+   python3 flow/slice_place.py --def build/flow/genk_ae/floorplan.def \
+     --tcl build/flow/genk_ae/slice_placement.tcl --sites build/flow/genk_ae/slice_sites.tsv
+
+After routing every scripted register must sit within 2 um of its site
+(scripts/check_slice.py).
+
+9. Checks of the views
+======================
+
+scripts/check_views.py holds the views to the RTL's ports, the pin script,
+the port budgets and the final layout, and ``make signoff`` runs it. It
+checks that the LEF's size equals the die, every pin is on its edge and
+layer in the pin script's order, obstructions cover M1 to M7 and the supply
+pins are on M9; that each Liberty view parses with every port, its
+direction and width, and meets the budgets as in section 6; that the netlist
+has the scan ports and the DEF's cells; that the SPEF names every port; that
+both SDC files are there; and that the GDS's top cell has the die's size and
+the nine SRAMs as black boxes.
+
+10. Known limits
+================
+
+- The SRAM views are typical-only, so the SRAM timing, hold margins and power
+  are estimates.
+- The kit's DRC deck runs on a sample of 56 of the die's 276 windows of about
+  10 um. Three draws on the layout of run hold_by_leaf saw 115 different
+  windows and found nothing beyond a stock block's classes
+  (runs/drc_draws.rst). The other windows are unchecked.
+- Current density is not judged, since the kit gives no limit.
+- The chip-level check of the block's drop with the chip grid is open.
