@@ -180,6 +180,22 @@ Setup slack, shift, SS (ps)  +594           +586
 Static drop, VDD / VSS       1.44% / 1.51%  1.36% / 1.49%
 ===========================  =============  ==============
 
+The worst paths of sign-off's timing reports, grouped by unit with
+scripts/timing_triage.py, show the port inputs binding hold and the
+arithmetic units binding setup. Sign-off's reports list no net lines, so the
+wire share is not given::
+
+   func SS setup: 15 paths from build/signoff/genk_ae/timing/func/SS/setup.rpt
+     start unit         end unit         path group  paths  worst slack  depth
+     u_metric           u_metric         clk             1       0.0454     16
+     u_errgen           u_errgen         clk             1       0.0474     19
+     u_corr.g_group[*]  u_corr.g_col[*]  clk             1       0.0479     17
+   func FF hold: 10 paths from build/signoff/genk_ae/timing/func/FF/hold.rpt
+     start unit  end unit      path group  paths  worst slack  depth
+     port        u_passthru    clk             4       0.0069      1
+     port        u_capture     clk             1       0.0109      1
+     port        u_apb_bridge  pclk            5       0.0120      2
+
 The run wrote its figures to runs/signoff.csv with ``--record``. The own
 checks and the view checks passed on the closure layout: 16 chains shift
 (the chain lengths are unchanged, the order is new), the reset runs pass on
