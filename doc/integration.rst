@@ -170,9 +170,10 @@ clk    208.7     155.6     126.0
 pclk   92.5      69.1      56.0
 =====  ========  ========  ========
 
-With these arrivals the models meet every budget: the tightest input setup
-at SS is ``pt_in_data`` (661 of 876 ps), and the tightest input hold at FF is
-``pt_in_data[73]`` (106.5 ps of hold against 117.9 ps of arrival less the
+With these arrivals the models meet every budget in the release's check of
+the views. The tightest input setup at SS is ``scan_in[1]`` on the 452 ps
+budget (699 of 876 ps), and the tightest input hold at FF is
+``pt_in_data[73]`` (105.9 ps of hold against 118.0 ps, the arrival less the
 8 ps uncertainty).
 
 7. SRAMs

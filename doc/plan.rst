@@ -494,3 +494,29 @@ round_cycles           longest interval between the last tap transfers of     8,
 latency_cycles         longest time from a burst's last capture word to its   1,100
                        last tap transfer
 =====================  =====================================================  =======
+
+11. Release figures
+===================
+
+The figures of release 1.0 (run release_1_0, a clean-checkout ``make
+signoff`` under the release bars) are given beside the planned ones in the
+following table. Slacks are sign-off's, with extracted parasitics, 5% OCV and
+the uncertainty, and figures through the SRAMs are estimates.
+
+===============================  ======================  ====================
+Figure                           Plan                    Release 1.0
+===============================  ======================  ====================
+Placed cells without taps        about 50,000            40,509 (section 8)
+Cells and macros at floorplan    about 14,000 um2        13,690 um2
+Utilization at the floorplan     54%                     54.1%
+Die                              2:1, about 26,000 um2   227.232 x 114.750 um
+Setup slack, func, SS            0 or more               +45.4 ps
+Hold slack, FF                   0 or more               +6.9 ps
+Setup slack, shift, SS           0 or more               +586 ps
+SRAM clock lead at SS            70 ps (section 8.5)     59 to 70 ps
+Static drop, VDD and VSS         2% each                 1.36% and 1.49%
+Power at TT, workload            no figure planned       62.8 mW
+Burst analysis                   1,024 cycles            1,024
+Round over eight lanes           8,800 cycles            8,192
+Capture to last tap              1,100 cycles            777
+===============================  ======================  ====================

@@ -33,6 +33,7 @@ grid_fix                   GDS         +36.0    0        +5.5     0.099 / 15   0
 clean_signoff              GDS         +36.0    0        +5.5     0.099 / 15   0 (e)  14,805    45,264
 hold_by_leaf, run 8 (f)    GDS         +45.9    0        +4.9     n/a          0 (e)  n/a       n/a
 hold_by_leaf               GDS         +45.4    0        +6.9     0.099 / 15   0 (e)  14,361    40,509
+release_1_0                GDS         +45.4    0        +6.9     0.099 / 15   0 (e)  14,361    40,509
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -82,3 +83,6 @@ block's are sign-off's on extracted parasitics.
   closure layout.
 - ``ci_bare.rst``: CI from a fresh clone in a bare environment, with the
   packages that it installs.
+- ``release_1_0.rst``: ``make signoff`` under the release bars from a clean
+  checkout of commit fb41851, with each check's figure and the checks of the
+  hand-off views.

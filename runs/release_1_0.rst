@@ -1,0 +1,121 @@
+.. ---------------------------------------------------------------------------
+.. release_1_0.rst : release run of genk_ae 1.0 from a clean checkout
+.. ---------------------------------------------------------------------------
+
+=====================================
+Release 1.0: clean-checkout sign-off
+=====================================
+
+1. Run
+======
+
+Commit fb41851 was cloned into a new folder, with an empty build folder and
+an empty home folder, and the release was built and judged with::
+
+   make signoff SIGNOFF_ARGS="--release -j 8"
+
+It synthesized the RTL, built the floorplan, placement, clock tree with the
+scan chains ordered by leaf, routing, GDS and the hand-off views, ran the
+whole sign-off under the release bars, then the project's own checks on the
+routed DEF and netlist and the checks of the hand-off views. It took 2,397 s
+(40 minutes), on 8 threads for sign-off and the router and 4 for the other
+layout steps, beside two draws of the layout deck on three threads each.
+The routed DEF is byte for byte that of run hold_by_leaf.
+
+The sign-off command ended as follows:
+
+::
+
+   PASS  faults       7 of 7 items passed, 142 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS genk_ae: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The project's own checks and the checks of the views ended as follows:
+
+::
+
+   own checks on build/flow/genk_ae/results/asap7/genk_ae/base/6_final.def: 5 passed, 0 failed
+   111 passed, 0 failed
+
+The not-applicable checks are those with nothing to judge: nothing is
+frozen, the kit has no antenna rules, no committed view is compared with a
+rebuilt one, and the block has no hardened partitions. The pending list is
+empty.
+
+2. Figures
+==========
+
+The figures of each check are given in the following table. The record
+check compared the run's main figures with runs/signoff.csv and found all
+18 within 2%.
+
+===========  ===========================================================================
+Check        Figure
+===========  ===========================================================================
+lock         the limits equal the locked copy, with the outline goal
+design       design.json true of the sources, 14 items
+bench        11 runs bit-exact; analysis 1,024, round 8,192, latency 777 cycles
+coverage     98.8% of lines, 97.2% of branches
+mutants      30 of 30 and 20 of 20 caught
+gatesim      the bench passes on the synthesized and final netlists, 22 items
+size         35,470 mapped logic cells of 35,488, within 1.5 times the plan
+equiv, rtl   final netlist equal to the synthesized one and to the RTL
+structure    no latch, loop or undriven net beyond those listed
+crossings    86 crossings, each with its listed scheme and structure
+placement    40,509 placed cells, legal, with taps
+macros       9 macros inside the die, on the grid, views agree
+grid         every supply pin on its net, each net in one piece
+routing      no open, short or rule break; 412,713 um of wire
+power        62.76 mW at TT on the workload, 45.02 mW of it in the SRAMs
+ir           VDD 1.36%, VSS 1.49% (limit 2%)
+drc          none beyond the stock classes (43,700 markers in 15 rules) in
+             56 of 276 windows; the GDS equals the database
+lvs          every pin and port on its net
+slack        setup +45.4 ps (func, SS), hold +6.9 ps (FF), shift setup +586 ps
+clocks       propagated trees, 17.1 ps of skew, 27.4 ps of slew at the registers
+electrical   slew, capacitance and fanout within their limits
+sdc          periods, uncertainty, derates and budgets as specified
+constrained  no unconstrained endpoint, 19 items
+exceptions   14 exceptions over 344 endpoints, each with its reason
+goals        die 26,075 um2 (at most 26,075) and the other goals
+faults       7 of 7 planted faults caught, the synchroniser one at release only
+record       18 of 18 figures within 2% of runs/signoff.csv
+===========  ===========================================================================
+
+3. Hand-off views
+=================
+
+``make signoff`` wrote the views from the released layout into
+build/flow/genk_ae/handoff/ and scripts/check_views.py checked them. The
+items that it checked are the following.
+
+- Files: GDS, LEF, Liberty and mean clock arrival at SS, TT and FF, netlist
+  and both SDC files present and not empty.
+- LEF: size 227.232 x 114.750 um equal to the die; all 1,090 port bits as pins
+  with the RTL's direction, 33 scan pins among them; every pin on the edge and
+  layer of the pin script and in its order (388 west and 388 east on M6, 189
+  south and 125 north on M5); obstructions over the whole die on M1 to M7 (and
+  on M8 and M9, noted); VDD and VSS as 11 M9 straps each, 1.6 um wide.
+- Netlist: flat top ``genk_ae`` with the RTL's 31 ports and the scan ports,
+  only kit cells and the nine SRAMs (4 fakeram_256x128, 5 fakeram7_256x32),
+  and its 40,518 instances all in the DEF with the same cells.
+- Liberty at SS, TT and FF: each parses, with every port bit, its direction
+  and bus width; arcs relate to the constraints' clocks; every input and
+  output meets its budget from the mean arrival at SS (setup) and FF (hold),
+  the tightest being ``scan_in[1]`` (699 of 876 ps) and ``pt_in_data[73]``
+  (105.9 ps of hold against 118.0 ps); clock to output at FF below SS on all
+  461 outputs; each view's log read only its own corner's libraries.
+- SPEF: design ``genk_ae``, its nets against the netlist's, every port in
+  its port list; one file serves all corners, since the kit has one set of
+  extraction rules.
+- SDC: both modes present and equal to the constraints.
+- GDS: top cell ``genk_ae`` with the die's size and the two SRAM cells as
+  empty black boxes, placed 4 and 5 times.
+
+4. Not run
+==========
+
+The deck's other 220 windows were not checked in this run; five draws on
+the same layout saw 143 of the 276 (drc_draws.rst). Current density is not
+judged, since the kit gives no limit. Every SRAM figure rests on
+typical-only views.
