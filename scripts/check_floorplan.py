@@ -296,13 +296,13 @@ def check_scan(checks, design):
                 port_net[pin] = net
 
     def next_flop(net, depth=0):
-        """The flop whose SI the net reaches, through repair buffers."""
+        """The flop whose SI the net reaches, through repair buffers and delay cells."""
         for inst, pin, master in loads.get(net, []):
             if pin == "SI":
                 return inst
         if depth < 6:
             for inst, pin, master in loads.get(net, []):
-                if pin == "A" and master.startswith("BUF"):
+                if pin == "A" and master.startswith(("BUF", "HB")):
                     found = next_flop(drives.get((inst, "Y")), depth + 1)
                     if found:
                         return found
@@ -313,7 +313,7 @@ def check_scan(checks, design):
             return True
         return depth < 6 and any(
             reaches_port(drives.get((inst, "Y")), port, depth + 1)
-            for inst, pin, master in loads.get(net, []) if pin == "A" and master.startswith("BUF"))
+            for inst, pin, master in loads.get(net, []) if pin == "A" and master.startswith(("BUF", "HB")))
 
     seen = set()
     lengths = []
