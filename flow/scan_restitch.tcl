@@ -34,8 +34,8 @@ proc is_scan_flop {inst} {
 # ---------------------------------------------------------------------------
 
 # Each chain is followed from its input port buffer, through SI and QN,
-# to its output port buffer. Placement's repair may have put buffers on a
-# link, and those are followed too.
+# to its output port buffer. Placement's repair may have put buffers or
+# delay cells on a link, and those are followed too.
 proc next_stage {net out_buffer} {
   set nets [list $net]
   for {set i 0} {$i < [llength $nets] && $i < 64} {incr i} {
@@ -43,7 +43,7 @@ proc next_stage {net out_buffer} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} { return $inst }
       if {$inst eq $out_buffer} { return done }
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [string match {[BH][UB]*} [[$inst getMaster] getName]]} {
         lappend ::link_buffers $inst
         lappend nets [[$inst findITerm Y] getNet]
       }
@@ -236,9 +236,13 @@ foreach entry [lsort -integer -index 0 $restitched] {
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set tail [[$block findInst "scan_port_buffer_scan_out_$chain"] findITerm A]
+  # the output port buffer keeps its size, so it is freed only to reconnect
+  set out_buffer [$block findInst "scan_port_buffer_scan_out_$chain"]
+  set tail [$out_buffer findITerm A]
+  $out_buffer setDoNotTouch 0
   $tail disconnect
   $tail connect $previous
+  $out_buffer setDoNotTouch 1
 
   puts $chain_report [format "chain %2d  %-5s %5d flops  %s .. %s" $chain $root [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
