@@ -65,10 +65,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export PLACE_DENSITY          ?= 0.64
 
-# Port buffers are BUFx2, kept at that size after global placement
-# (scan_stitch.tcl). The smallest usable buffer would otherwise be the delay
-# cell HB1xp67, which the layout frees for hold repair.
-export BUFFER_PORTS_ARGS       = -buffer_cell BUFx2_ASAP7_75t_L
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 

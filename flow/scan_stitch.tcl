@@ -165,25 +165,25 @@ global_connect
 # Port buffers
 # ---------------------------------------------------------------------------
 
-# Every buffer on a port net is a BUFx2 and keeps that size. Timing-driven
-# placement and repair would otherwise size it down to the delay cell
-# HB1xp67, whose weak output would drive the chip's wires from the block's
-# outputs.
+# Every buffer that drives an output port is a BUFx2 and keeps that size.
+# Timing-driven placement and repair would otherwise size it down to the
+# delay cell HB1xp67, whose weak output would drive the chip's wires. Input
+# ports keep the delay cell that port buffering gives them: their budgets
+# allow a minimum delay of zero, so they need that delay for hold anyway.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set kept 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match BUF* $master] && ![string match HB* $master]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]]} {
-      if {$master ne [$port_buffer getName]} { $inst swapMaster $port_buffer }
-      $inst setDoNotTouch 1
-      incr kept
-      break
-    }
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} continue
+    if {$master ne [$port_buffer getName]} { $inst swapMaster $port_buffer }
+    $inst setDoNotTouch 1
+    incr kept
   }
 }
-utl::info FLW 923 "$kept port buffers kept at their size"
+utl::info FLW 923 "$kept output port buffers kept at BUFx2"
 
 utl::info FLW 922 "scan: $total flops in $chain chains"
