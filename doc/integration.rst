@@ -77,6 +77,12 @@ South    capture port (west half), tap port (east half)    M5      189
 North    scan, clk, rst_n, then APB with pclk and presetn  M5      125
 =======  ================================================  ======  =====
 
+Every output is driven by a BUFx2 beside its pin, kept at that size. Every
+input feeds one buffer beside its pin, mostly the delay cell HB1xp67 (529 of
+the 579 input buffers), whose delay the zero minimum input delay needs for
+hold. The clock inputs feed the trees' first buffers, and ``scan_en`` its own
+tree of buffers and inverters.
+
 Signals use M2 to M7 inside the block. The abstract covers M1 to M9 with
 obstructions over the whole die, the supply straps included, so a chip route
 does not cross the block. The chip grid reaches the block only at its M9

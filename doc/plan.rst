@@ -336,6 +336,11 @@ For the pass-through, 903 - 452 - 27 leaves 424 ps for each port segment, of
 which clock-to-output, derates and the allowed port-register offset leave
 about 300 ps for wire and buffers.
 
+Every output is driven by a BUFx2 beside its pin, kept at that size through
+repair, so that the chip sees the same drive on every output. Every input
+feeds a buffer beside its pin, mostly the delay cell HB1xp67, whose delay
+the zero minimum input delay needs for hold.
+
 7.3 Throughput
 --------------
 
@@ -376,25 +381,25 @@ The core holds 417 rows, so every pass-through bit has a row of its own.
 The requirements estimate about 50,000 placed cells. ``LAGS`` = 31 is the most
 that the 5-bit tap index allows beside the phase (section 1.1), and each column
 costs about 670 synthesized cells, so the size follows from the function and
-is not padded. The routed block of run hold_by_leaf holds 40,509 placed
+is not padded. The routed block of run hold_by_leaf holds 40,812 placed
 cells without taps and fillers, made up as given in the following table.
 
 =========================================  ======
 Cells                                      Count
 =========================================  ======
-Synthesized with scan flops, kept          35,015
-Port buffers                               1,025
-Clock trees and the SRAM branch            635
-Setup, slew and load repair                1,899
-Hold repair                                1,905
-Scan port buffers                          30
-Placed cells                               40,509
+Synthesized with scan flops, kept          35,032
+Port buffers                               1,024
+Clock trees and the SRAM branch            665
+Setup, slew and load repair                1,875
+Hold repair                                2,188
+Scan port buffers                          28
+Placed cells                               40,812
 =========================================  ======
 
-Synthesis gives 35,488 cells, of which repair resizes or replaces 473. The
+Synthesis gives 35,488 cells, of which repair resizes or replaces 456. The
 hold cells were 6,619 before the scan chains were ordered by clock leaf and
-the SRAM clocks aimed from their own drivers (section 8.5), which put the
-earlier layouts at about 45,300 cells.
+the SRAM clocks aimed from their own drivers (section 8.5), which put
+the earlier layouts at about 45,300 cells.
 
 8.1 Memory region
 -----------------

@@ -58,7 +58,7 @@ mean, so at FF a macro led its own drivers by as little as 13 ps, and about
 2. Fixes
 ========
 
-Four changes were tried in turn on a copy of the build, each taken through
+The changes were tried in turn on a copy of the build, each taken through
 routing. The hold cells of each routed block are given in the following
 table, with the flow's own slacks after global routing (SS setup and FF
 hold, estimated parasitics).
@@ -77,8 +77,10 @@ Run   Change                                           Hold cells  WNS ps  Hold
 7     5 with leaf changes ordered by arrival           2,165       +23.1   +10.1
 8     5 with the scan order in the tree's depth-first  1,891       +24.9   +10.6
       order
-9     8 with hold repaired to 12 ps (the closure       1,905       +23.7   +12.0
-      layout, run hold_by_leaf)
+9     8 with hold repaired to 12 ps                  1,905       +23.7   +12.0
+10    9 with every port buffer kept a BUFx2            2,120       +19.3   +12.1
+11    9 with the output port buffers kept a BUFx2      2,188       +23.4   +12.3
+      (the closure layout, run hold_by_leaf)
 ====  ===============================================  ==========  ======  =====
 
 Run 1 reordered each domain's flops leaf by leaf after the tree, in the
@@ -127,25 +129,44 @@ than in the flow's estimate, and the stage-1 registers hang on late leaves.
 Run 9 repairs hold to 12 ps. It added 14 hold cells, and sign-off read
 +6.9 ps of hold and +45.4 ps of setup on it.
 
+Run 9 was released once (commit fb41851) before its port buffers were read:
+timing-driven placement and repair had sized 953 of the 1,025 port buffers
+down to HB1xp67, since the freed delay cell is the smallest buffer, and its
+weak output would drive the chip's wires. Run 10 made every buffer on a port
+net a BUFx2 after global placement and kept it at that size. Sign-off's
+slack check then read +0.7 ps of hold at FF on the pass-through inputs: their
+stage-1 registers hang on leaves 26 ps after the mean arrival that the zero
+minimum input delay counts from, and the BUFx2 is 4 ps faster than the delay
+cell. Run 11 keeps only the buffers that drive output ports at BUFx2 (461 of
+them) and leaves the inputs the delay cell that port buffering gives them,
+which is delay that their hold needs anyway. Sign-off's slack check read
++8.5 ps of hold and +42.5 ps of setup on it. Its scan links measure 457
+across leaves, 37 of them under the 12 ps margin (worst +7.0 ps), and 8,295
+on one leaf, none under the margin.
+
+The counts move by a few hundred cells from one layout to the next, with
+the tree and the placement: the SRAM write data took 190 cells in run 9 and
+404 in run 11, the error generator 313 and 729.
+
 3. Hold cells left
 ==================
 
-The closure layout holds 1,905 hold cells (1,508 HB1xp67, 127 HB2xp67, 254
-HB3xp67, 15 HB4xp67 and one BUFx2), 71% fewer than the 6,619 BUFx2 and BUFx4
-cells of grid_fix. The groups are given in the following table.
+The closure layout holds 2,188 hold cells (1,812 HB1xp67, 177 HB2xp67, 148
+HB3xp67 and 51 HB4xp67), 67% fewer than the 6,619 BUFx2 and BUFx4 cells of
+grid_fix. The groups are given in the following table.
 
 =================================  ========  =======
 Pins delayed                       grid_fix  Closure
 =================================  ========  =======
-Scan inputs (SI)                   4,196     55
-SRAM write data (wd_in)            701       190
-Capture registers                  669       605
-Pass-through registers             383       195
-Error generator registers          303       313
-Reader registers                   88        203
-Correlator registers               28        174
-Other                              251       170
-Total                              6,619     1,905
+Scan inputs (SI)                   4,196     61
+SRAM write data (wd_in)            701       404
+Capture registers                  669       471
+Pass-through registers             383       162
+Error generator registers          303       729
+Reader registers                   88        148
+Correlator registers               28        26
+Other                              251       187
+Total                              6,619     2,188
 =================================  ========  =======
 
 The capture and pass-through groups are mostly the port inputs. Their
@@ -156,8 +177,9 @@ set a floor of that order. The error generator, reader and correlator groups
 are functional register-to-register paths with no logic between, such as the
 symbol windows, whose two ends sit on different leaves. The tree builder
 clusters by place, not by these pairs, and no change of the scan order
-reaches them. The three groups grew by 271 cells between the two layouts,
-with the tree and placement that the other changes moved.
+reaches them. The SRAM write data keep 404 cells where the macros' lead over
+their earliest driver at FF came out at 28 to 35 ps on the sample banks,
+under the 40 ps that the aim expects.
 
 4. Figures
 ==========

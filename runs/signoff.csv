@@ -2,16 +2,16 @@ name,figure,value
 genk_ae,bench_analysis_cycles,1024
 genk_ae,bench_latency_cycles,777
 genk_ae,bench_round_cycles,8192
-genk_ae,cell_area_um2,6877.12
+genk_ae,cell_area_um2,6940.6
 genk_ae,core_area_um2,25340.9
 genk_ae,die_area_um2,26074.9
 genk_ae,excepted_endpoints,344
 genk_ae,exceptions,14
-genk_ae,hold_slack_ns,0.006861
+genk_ae,hold_slack_ns,0.008495
 genk_ae,max_delays_ns,0.903
 genk_ae,period_ns,0.903
-genk_ae,power_mw,62.7598
-genk_ae,setup_slack_ns,0.045373
+genk_ae,power_mw,63.0977
+genk_ae,setup_slack_ns,0.042522
 genk_ae,synth_cells,35488
 genk_ae,timed_endpoints,37804
-genk_ae,wire_length_um,412713
+genk_ae,wire_length_um,412970
