@@ -101,9 +101,9 @@ chip grid must stay within the rest of the 2% budget at the block's pins.
 =====================  ===========
 Figure                 Value
 =====================  ===========
-Power at TT, workload  62.8 mW
+Power at TT, workload  63.1 mW
 Of which SRAMs         45.0 mW
-Static drop, VDD       1.36%
+Static drop, VDD       1.47%
 Static drop, VSS       1.49%
 =====================  ===========
 
@@ -172,14 +172,14 @@ same arrival at each corner, or the budgets shift by the difference.
 =====  ========  ========  ========
 Clock  SS (ps)   TT (ps)   FF (ps)
 =====  ========  ========  ========
-clk    208.7     155.6     126.0
-pclk   92.5      69.1      56.0
+clk    222.0     167.1     136.1
+pclk   92.3      68.7      55.5
 =====  ========  ========  ========
 
 With these arrivals the models meet every budget in the release's check of
-the views. The tightest input setup at SS is ``scan_in[1]`` on the 452 ps
-budget (699 of 876 ps), and the tightest input hold at FF is
-``pt_in_data[73]`` (105.9 ps of hold against 118.0 ps, the arrival less the
+the views. The tightest input setup at SS is ``scan_in[8]`` on the 452 ps
+budget (692 of 876 ps), and the tightest input hold at FF is
+``pt_in_data[353]`` (112.7 ps of hold against 128.1 ps, the arrival less the
 8 ps uncertainty).
 
 7. SRAMs
@@ -228,7 +228,7 @@ the nine SRAMs as black boxes.
 - The SRAM views are typical-only, so the SRAM timing, hold margins and power
   are estimates.
 - The kit's DRC deck runs on a sample of 56 of the die's 276 windows of about
-  10 um. Five draws on the layout of run hold_by_leaf saw 143 different
+  10 um. Three draws on the layout of run hold_by_leaf saw 115 different
   windows and found nothing beyond a stock block's classes
   (runs/drc_draws.rst). The other windows are unchecked.
 - Current density is not judged, since the kit gives no limit.

@@ -455,9 +455,9 @@ macros need 50 ps of input hold at every corner, and their write data comes
 partly from registers behind clock gates whose branches run ahead of the
 tree's mean. Each macro's buffer is therefore fed from the tree net that brings
 its clock pin closest to 70 ps before the earliest register of its input cone
-at SS. The fast corner's tree is about 0.6 times as long, which leaves about
-33 to 46 ps there, so that a register's clock to output covers most of the
-hold without a delay cell. The input paths give the lead up from their setup,
+at SS. The fast corner's tree is about 0.6 times as long, which left 28 to
+54 ps there in run hold_by_leaf, so that a register's clock to output covers
+most of the hold without a delay cell. The input paths give the lead up from their setup,
 which they have to spare, and read data leaves 218 ps after the macro's clock,
 so its capture keeps its hold.
 
@@ -511,16 +511,16 @@ the uncertainty, and figures through the SRAMs are estimates.
 ===============================  ======================  ====================
 Figure                           Plan                    Release 1.0
 ===============================  ======================  ====================
-Placed cells without taps        about 50,000            40,509 (section 8)
+Placed cells without taps        about 50,000            40,812 (section 8)
 Cells and macros at floorplan    about 14,000 um2        13,690 um2
 Utilization at the floorplan     54%                     54.1%
 Die                              2:1, about 26,000 um2   227.232 x 114.750 um
-Setup slack, func, SS            0 or more               +45.4 ps
-Hold slack, FF                   0 or more               +6.9 ps
-Setup slack, shift, SS           0 or more               +586 ps
-SRAM clock lead at SS            70 ps (section 8.5)     59 to 70 ps
-Static drop, VDD and VSS         2% each                 1.36% and 1.49%
-Power at TT, workload            no figure planned       62.8 mW
+Setup slack, func, SS            0 or more               +42.5 ps
+Hold slack, FF                   0 or more               +8.5 ps
+Setup slack, shift, SS           0 or more               +574 ps
+SRAM clock lead at SS            70 ps (section 8.5)     51 to 87 ps
+Static drop, VDD and VSS         2% each                 1.47% and 1.49%
+Power at TT, workload            no figure planned       63.1 mW
 Burst analysis                   1,024 cycles            1,024
 Round over eight lanes           8,800 cycles            8,192
 Capture to last tap              1,100 cycles            777

@@ -32,8 +32,9 @@ clock_tree_route           GDS         +55.0    0 (c)    +5.3     0.100 / 10   2
 grid_fix                   GDS         +36.0    0        +5.5     0.099 / 15   0 (e)  14,805    45,264
 clean_signoff              GDS         +36.0    0        +5.5     0.099 / 15   0 (e)  14,805    45,264
 hold_by_leaf, run 8 (f)    GDS         +45.9    0        +4.9     n/a          0 (e)  n/a       n/a
-hold_by_leaf               GDS         +45.4    0        +6.9     0.099 / 15   0 (e)  14,361    40,509
-release_1_0                GDS         +45.4    0        +6.9     0.099 / 15   0 (e)  14,361    40,509
+hold_by_leaf, run 9 (g)    GDS         +45.4    0        +6.9     0.099 / 15   0 (e)  14,361    40,509
+hold_by_leaf               GDS         +42.5    0        +8.5     0.099 / 10   0 (e)  14,425    40,812
+release_1_0                GDS         +42.5    0        +8.5     0.099 / 10   0 (e)  14,425    40,812
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -47,6 +48,9 @@ release_1_0                GDS         +45.4    0        +6.9     0.099 / 15   0
 (f) Hold repaired to 10 ps; the closure layout below repairs to 12 ps. The
     experiments before run 8 were taken to the GDS with the flow's own
     figures only, which ``hold_by_leaf.rst`` lists with their hold cells.
+(g) Its port buffers had been sized down to delay cells; it passed a whole
+    sign-off and a release run of commit fb41851 before that was seen, and
+    the closure layout below replaces it.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -84,5 +88,5 @@ block's are sign-off's on extracted parasitics.
 - ``ci_bare.rst``: CI from a fresh clone in a bare environment, with the
   packages that it installs.
 - ``release_1_0.rst``: ``make signoff`` under the release bars from a clean
-  checkout of commit fb41851, with each check's figure and the checks of the
+  checkout of commit 7de5d6a, with each check's figure and the checks of the
   hand-off views.

@@ -11,8 +11,8 @@ Layout deck: further draws of its windows
 
 The kit's layout deck runs in windows of about 10 um, and on a die of 276
 windows sign-off checks a draw of 56 of them. On the closure layout of run
-hold_by_leaf, the whole sign-off run took the default draw, and four more
-draws ran two at a time beside other work, each with three threads::
+hold_by_leaf, the release run took the default draw, and further draws ran
+beside other work, each with two or three threads::
 
    signoff run signoff/genk_ae.toml --only drc --seed N -j 3 --out build/signoff/drc_seedN
 
@@ -24,23 +24,25 @@ listed in the following table.
 ==================  =======  ===========  =======================  ============
 Draw                Windows  New windows  Stock markers (classes)  Other markers
 ==================  =======  ===========  =======================  ============
-Default (seed 0)    56       56           43,700 (15)              0
-Seed 2              56       34           44,153 (15)              0
-Seed 3              56       25           41,852 (14)              0
-Seed 4              56       15           39,750 (13)              0
-Seed 5              56       13           44,658 (14)              0
-All five            143      143          n/a                      0
+Default (seed 0)    56       56           44,484 (14)              0
+Seed 2              56       33           45,082 (14)              0
+Seed 3              56       26           42,000 (14)              0
+All three           115      115          n/a                      0
 ==================  =======  ===========  =======================  ============
 
-The five draws saw 143 of the 276 windows (52%); each later draw found fewer
-new ones. The other 133 windows are unchecked.
+The three draws saw 115 of the 276 windows (42%). The other 161 windows are
+unchecked.
+
+Five draws on the layout of run 9 of hold_by_leaf.rst, which differs from
+the closure layout in its port buffers and the cells around them, saw 143
+windows with no marker beyond the stock classes.
 
 2. Stock classes
 ================
 
 The markers that sign-off does not judge fall in these rules, with their
-counts in the default draw: V5.M6.AUX.2 (9,005), V6.M7.AUX.2 (8,190),
-V2.M3.AUX.2 (8,190), V4.M5.AUX.2 (6,217), M1.S.2 (3,427), LIG.S.4-5 (3,127),
-V7.M8.AUX.2 (2,206), M4.S.5 (1,559), M5.W.2 (1,249), M5.S.5 (385), V0.S.1
-(62), LIG.LISD.S.7 (52), M4.S.3 (11), GATE.S.1 (11) and M4.S.4 (9). The
-other draws broke the same rules or fewer of them.
+counts in the default draw: V5.M6.AUX.2 (9,411), V6.M7.AUX.2 (8,190),
+V2.M3.AUX.2 (8,190), V4.M5.AUX.2 (6,217), M1.S.2 (3,618), LIG.S.4-5 (3,111),
+V7.M8.AUX.2 (2,206), M4.S.5 (1,745), M5.W.2 (1,249), M5.S.5 (400), V0.S.1
+(63), LIG.LISD.S.7 (52), M4.S.3 (19) and M4.S.4 (13). The other draws broke
+the same rules.

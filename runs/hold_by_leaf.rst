@@ -77,7 +77,7 @@ Run   Change                                           Hold cells  WNS ps  Hold
 7     5 with leaf changes ordered by arrival           2,165       +23.1   +10.1
 8     5 with the scan order in the tree's depth-first  1,891       +24.9   +10.6
       order
-9     8 with hold repaired to 12 ps                  1,905       +23.7   +12.0
+9     8 with hold repaired to 12 ps                    1,905       +23.7   +12.0
 10    9 with every port buffer kept a BUFx2            2,120       +19.3   +12.1
 11    9 with the output port buffers kept a BUFx2      2,188       +23.4   +12.3
       (the closure layout, run hold_by_leaf)
@@ -178,52 +178,55 @@ are functional register-to-register paths with no logic between, such as the
 symbol windows, whose two ends sit on different leaves. The tree builder
 clusters by place, not by these pairs, and no change of the scan order
 reaches them. The SRAM write data keep 404 cells where the macros' lead over
-their earliest driver at FF came out at 28 to 35 ps on the sample banks,
+their earliest driver at FF came out at 28 to 33 ps on the sample banks,
 under the 40 ps that the aim expects.
 
 4. Figures
 ==========
 
 The figures of the whole sign-off runs before and after are given in the
-following table. Both ended SIGNOFF PASS. Slacks are in the functional mode,
-with extracted parasitics, 5% OCV and the uncertainty.
+following table: grid_fix's own, and for the closure layout the release run
+of commit 7de5d6a (release_1_0.rst), which rebuilt it to the digit. Both
+ended SIGNOFF PASS. Slacks are in the functional mode, with extracted
+parasitics, 5% OCV and the uncertainty.
 
 ===========================  =============  ==============
 Figure                       grid_fix       hold_by_leaf
 ===========================  =============  ==============
-Placed cells                 45,264         40,509
-Hold cells                   6,619          1,905
-Cell area (um2)              7,320.8        6,877.1
-Power at TT, workload (mW)   63.92          62.76
-Wire length (um)             409,764        412,713
-Setup slack, SS (ps)         +36.0          +45.4
-Hold slack, FF (ps)          +5.5           +6.9
-Setup slack, shift, SS (ps)  +594           +586
-Static drop, VDD / VSS       1.44% / 1.51%  1.36% / 1.49%
+Placed cells                 45,264         40,812
+Hold cells                   6,619          2,188
+Cell area (um2)              7,320.8        6,940.6
+Power at TT, workload (mW)   63.92          63.10
+Wire length (um)             409,764        412,970
+Setup slack, SS (ps)         +36.0          +42.5
+Hold slack, FF (ps)          +5.5           +8.5
+Setup slack, shift, SS (ps)  +594           +574
+Static drop, VDD / VSS       1.44% / 1.51%  1.47% / 1.49%
 ===========================  =============  ==============
 
-The worst paths of sign-off's timing reports, grouped by unit with
+The worst paths of the release run's timing reports, grouped by unit with
 scripts/timing_triage.py, show the port inputs binding hold and the
 arithmetic units binding setup. Sign-off's reports list no net lines, so the
 wire share is not given::
 
    func SS setup: 15 paths from build/signoff/genk_ae/timing/func/SS/setup.rpt
      start unit         end unit         path group  paths  worst slack  depth
-     u_metric           u_metric         clk             1       0.0454     16
-     u_errgen           u_errgen         clk             1       0.0474     19
-     u_corr.g_group[*]  u_corr.g_col[*]  clk             1       0.0479     17
+     u_metric           u_metric         clk             1       0.0425     15
+     u_timing           u_timing         clk             2       0.0454     17
+     u_errgen           u_timing         clk             1       0.0472     17
    func FF hold: 10 paths from build/signoff/genk_ae/timing/func/FF/hold.rpt
-     start unit  end unit      path group  paths  worst slack  depth
-     port        u_passthru    clk             4       0.0069      1
-     port        u_capture     clk             1       0.0109      1
-     port        u_apb_bridge  pclk            5       0.0120      2
+     start unit       end unit         path group  paths  worst slack  depth
+     port             u_passthru       clk             4       0.0085      1
+     u_corr.g_col[*]  u_corr.g_col[*]  clk             1       0.0108      0
+     port             u_apb_bridge     pclk            4       0.0135      2
 
-The run wrote its figures to runs/signoff.csv with ``--record``. The own
-checks and the view checks passed on the closure layout: 16 chains shift
-(the chain lengths are unchanged, the order is new), the reset runs pass on
-the RTL and the routed netlist, utilization 54.1%, SLVT 0.0% of 40,509
-cells, all 2,698 slice registers on their sites, and 111 items of the
-hand-off views.
+A sign-off run of the placement, routing, power, slack, constraint and bench
+checks wrote the closure layout's figures to runs/signoff.csv with
+``--record``. The own checks and the view checks passed on it in the release
+run: 16 chains shift (the chain lengths are unchanged, the order is new), the
+reset runs pass on the RTL and the routed netlist, utilization 54.1%, SLVT
+0.0% of 40,812 cells, all 2,698 slice registers on their sites, and 111
+items of the hand-off views.
 
 5. Not done
 ===========

@@ -9,7 +9,7 @@ Release 1.0: clean-checkout sign-off
 1. Run
 ======
 
-Commit fb41851 was cloned into a new folder, with an empty build folder and
+Commit 7de5d6a was cloned into a new folder, with an empty build folder and
 an empty home folder, and the release was built and judged with::
 
    make signoff SIGNOFF_ARGS="--release -j 8"
@@ -17,10 +17,10 @@ an empty home folder, and the release was built and judged with::
 It synthesized the RTL, built the floorplan, placement, clock tree with the
 scan chains ordered by leaf, routing, GDS and the hand-off views, ran the
 whole sign-off under the release bars, then the project's own checks on the
-routed DEF and netlist and the checks of the hand-off views. It took 2,397 s
-(40 minutes), on 8 threads for sign-off and the router and 4 for the other
-layout steps, beside two draws of the layout deck on three threads each.
-The routed DEF is byte for byte that of run hold_by_leaf.
+routed DEF and netlist and the checks of the hand-off views. It took 2,703 s
+(45 minutes), on 8 threads for sign-off and the router and 4 for the
+other layout steps, beside CI and two draws of the layout deck. The routed
+DEF is byte for byte that of run hold_by_leaf.
 
 The sign-off command ended as follows:
 
@@ -62,17 +62,17 @@ size         35,470 mapped logic cells of 35,488, within 1.5 times the plan
 equiv, rtl   final netlist equal to the synthesized one and to the RTL
 structure    no latch, loop or undriven net beyond those listed
 crossings    86 crossings, each with its listed scheme and structure
-placement    40,509 placed cells, legal, with taps
+placement    40,812 placed cells, legal, with taps
 macros       9 macros inside the die, on the grid, views agree
 grid         every supply pin on its net, each net in one piece
-routing      no open, short or rule break; 412,713 um of wire
-power        62.76 mW at TT on the workload, 45.02 mW of it in the SRAMs
-ir           VDD 1.36%, VSS 1.49% (limit 2%)
-drc          none beyond the stock classes (43,700 markers in 15 rules) in
+routing      no open, short or rule break; 412,970 um of wire
+power        63.10 mW at TT on the workload, 45.02 mW of it in the SRAMs
+ir           VDD 1.47%, VSS 1.49% (limit 2%)
+drc          none beyond the stock classes (44,484 markers in 14 rules) in
              56 of 276 windows; the GDS equals the database
 lvs          every pin and port on its net
-slack        setup +45.4 ps (func, SS), hold +6.9 ps (FF), shift setup +586 ps
-clocks       propagated trees, 17.1 ps of skew, 27.4 ps of slew at the registers
+slack        setup +42.5 ps (func, SS), hold +8.5 ps (FF), shift setup +574 ps
+clocks       propagated trees, 24.6 ps of skew, 28.6 ps of slew at the registers
 electrical   slew, capacitance and fanout within their limits
 sdc          periods, uncertainty, derates and budgets as specified
 constrained  no unconstrained endpoint, 19 items
@@ -98,12 +98,12 @@ items that it checked are the following.
   on M8 and M9, noted); VDD and VSS as 11 M9 straps each, 1.6 um wide.
 - Netlist: flat top ``genk_ae`` with the RTL's 31 ports and the scan ports,
   only kit cells and the nine SRAMs (4 fakeram_256x128, 5 fakeram7_256x32),
-  and its 40,518 instances all in the DEF with the same cells.
+  and its 40,821 instances all in the DEF with the same cells.
 - Liberty at SS, TT and FF: each parses, with every port bit, its direction
   and bus width; arcs relate to the constraints' clocks; every input and
   output meets its budget from the mean arrival at SS (setup) and FF (hold),
-  the tightest being ``scan_in[1]`` (699 of 876 ps) and ``pt_in_data[73]``
-  (105.9 ps of hold against 118.0 ps); clock to output at FF below SS on all
+  the tightest being ``scan_in[8]`` (692 of 876 ps) and ``pt_in_data[353]``
+  (112.7 ps of hold against 128.1 ps); clock to output at FF below SS on all
   461 outputs; each view's log read only its own corner's libraries.
 - SPEF: design ``genk_ae``, its nets against the netlist's, every port in
   its port list; one file serves all corners, since the kit has one set of
@@ -115,7 +115,19 @@ items that it checked are the following.
 4. Not run
 ==========
 
-The deck's other 220 windows were not checked in this run; five draws on
-the same layout saw 143 of the 276 (drc_draws.rst). Current density is not
+The deck's other 220 windows were not checked in this run; three draws on
+the same layout saw 115 of the 276 (drc_draws.rst). Current density is not
 judged, since the kit gives no limit. Every SRAM figure rests on
 typical-only views.
+
+5. Earlier release run
+======================
+
+Commit fb41851 had been released the same way before: SIGNOFF PASS with 30
+checks, own checks 5 of 5 and the views check 111 items, in 40 minutes.
+Its port buffers were then found to be delay cells, 953 of the 1,025 sized
+down to HB1xp67 by placement and repair, so its outputs would have driven
+the chip's wires from a weak cell. That release was withdrawn, and commit
+7de5d6a keeps the output port buffers at BUFx2 (hold_by_leaf.rst, runs 10
+and 11).
+
