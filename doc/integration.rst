@@ -228,7 +228,7 @@ the nine SRAMs as black boxes.
 - The SRAM views are typical-only, so the SRAM timing, hold margins and power
   are estimates.
 - The kit's DRC deck runs on a sample of 56 of the die's 276 windows of about
-  10 um. Three draws on the layout of run hold_by_leaf saw 115 different
+  10 um. Five draws on the layout of run hold_by_leaf saw 143 different
   windows and found nothing beyond a stock block's classes
   (runs/drc_draws.rst). The other windows are unchecked.
 - Current density is not judged, since the kit gives no limit.

@@ -27,15 +27,17 @@ Draw                Windows  New windows  Stock markers (classes)  Other markers
 Default (seed 0)    56       56           44,484 (14)              0
 Seed 2              56       33           45,082 (14)              0
 Seed 3              56       26           42,000 (14)              0
-All three           115      115          n/a                      0
+Seed 4              56       14           40,271 (14)              0
+Seed 5              56       14           45,013 (14)              0
+All five            143      143          n/a                      0
 ==================  =======  ===========  =======================  ============
 
-The three draws saw 115 of the 276 windows (42%). The other 161 windows are
-unchecked.
+The five draws saw 143 of the 276 windows (52%); each later draw found fewer
+new ones. The other 133 windows are unchecked.
 
 Five draws on the layout of run 9 of hold_by_leaf.rst, which differs from
-the closure layout in its port buffers and the cells around them, saw 143
-windows with no marker beyond the stock classes.
+the closure layout in its port buffers and the cells around them, also saw
+143 windows with no marker beyond the stock classes.
 
 2. Stock classes
 ================

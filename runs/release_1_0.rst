@@ -115,8 +115,8 @@ items that it checked are the following.
 4. Not run
 ==========
 
-The deck's other 220 windows were not checked in this run; three draws on
-the same layout saw 115 of the 276 (drc_draws.rst). Current density is not
+The deck's other 220 windows were not checked in this run; five draws on
+the same layout saw 143 of the 276 (drc_draws.rst). Current density is not
 judged, since the kit gives no limit. Every SRAM figure rests on
 typical-only views.
 
