@@ -108,7 +108,9 @@ Static drop, VSS       1.49%
 =====================  ===========
 
 The SRAM power rests on the specification's estimates (3 mW a wide bank,
-1 mW a narrow one) and their typical-only models.
+1 mW a narrow one) and their typical-only models. The switching activity
+comes from a simulation without cell delays, so glitch power is not counted
+(run release_1_0).
 
 5. Clocks and resets
 ====================

@@ -503,10 +503,11 @@ latency_cycles         longest time from a burst's last capture word to its   1,
 11. Release figures
 ===================
 
-The figures of release 1.0 (run release_1_0, a clean-checkout ``make
-signoff`` under the release bars) are given beside the planned ones in the
-following table. Slacks are sign-off's, with extracted parasitics, 5% OCV and
-the uncertainty, and figures through the SRAMs are estimates.
+The figures of release 1.0, commit 7de5d6a (run release_1_0, a
+clean-checkout ``make signoff`` under the release bars), are given beside the
+planned ones in the following table. Slacks are sign-off's, with extracted
+parasitics, 5% OCV and the uncertainty, and figures through the SRAMs are
+estimates.
 
 ===============================  ======================  ====================
 Figure                           Plan                    Release 1.0
@@ -525,3 +526,7 @@ Burst analysis                   1,024 cycles            1,024
 Round over eight lanes           8,800 cycles            8,192
 Capture to last tap              1,100 cycles            777
 ===============================  ======================  ====================
+
+The power leaves out glitch power, because sign-off takes the switching
+activity from a simulation of the final netlist on the workload without cell
+delays (run release_1_0). The glitch share was not estimated.

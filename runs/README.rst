@@ -88,5 +88,5 @@ block's are sign-off's on extracted parasitics.
 - ``ci_bare.rst``: CI from a fresh clone in a bare environment, with the
   packages that it installs.
 - ``release_1_0.rst``: ``make signoff`` under the release bars from a clean
-  checkout of commit 7de5d6a, with each check's figure and the checks of the
-  hand-off views.
+  checkout of commit 7de5d6a, with each check's figure, what sign-off left
+  unproved, and the checks of the hand-off views.

@@ -204,6 +204,9 @@ Setup slack, shift, SS (ps)  +594           +574
 Static drop, VDD / VSS       1.44% / 1.51%  1.47% / 1.49%
 ===========================  =============  ==============
 
+The power leaves out glitch power, because sign-off's power check takes its
+activity from a simulation without cell delays, as run release_1_0 notes.
+
 The worst paths of the release run's timing reports, grouped by unit with
 scripts/timing_triage.py, show the port inputs binding hold and the
 arithmetic units binding setup. Sign-off's reports list no net lines, so the

@@ -22,11 +22,20 @@ routed DEF and netlist and the checks of the hand-off views. It took 2,703 s
 other layout steps, beside CI and two draws of the layout deck. The routed
 DEF is byte for byte that of run hold_by_leaf.
 
-The sign-off command ended as follows:
+The sign-off command printed these lines among others, with the notes that
+section 4 takes up:
 
 ::
 
-   PASS  faults       7 of 7 items passed, 142 s
+   PASS  rtl          7 of 7 items passed, 703 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+           note: not a full proof: 775 of 27520 compare points rest on 20000 random cycles (u_corr.g_col[0].u_col.sum_q[0], u_corr.g_col[0].u_col.sum_q[10], u_corr.g_col[0].u_col.sum_q[11] and 772 more)
+   PASS  power        4 of 4 items passed, 818 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  mutants      2 of 2 items passed, 1665 s
+           note: all: set aside by rule, without proof, and redrawn: 14. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   PASS  faults       7 of 7 items passed, 184 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS genk_ae: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
@@ -56,17 +65,22 @@ lock         the limits equal the locked copy, with the outline goal
 design       design.json true of the sources, 14 items
 bench        11 runs bit-exact; analysis 1,024, round 8,192, latency 777 cycles
 coverage     98.8% of lines, 97.2% of branches
-mutants      30 of 30 and 20 of 20 caught
+mutants      30 of 30 and 20 of 20 caught, with mutant 14 set aside unproved and
+             redrawn
 gatesim      the bench passes on the synthesized and final netlists, 22 items
 size         35,470 mapped logic cells of 35,488, within 1.5 times the plan
-equiv, rtl   final netlist equal to the synthesized one and to the RTL
+equiv        final netlist proved equal to the synthesized one, scan_en at 0
+rtl          final netlist against the RTL with scan_en at 0, 26,745 of 27,520
+             points proved and 775 only simulated (64 random runs of 20,000
+             cycles, no difference)
 structure    no latch, loop or undriven net beyond those listed
 crossings    86 crossings, each with its listed scheme and structure
 placement    40,812 placed cells, legal, with taps
 macros       9 macros inside the die, on the grid, views agree
 grid         every supply pin on its net, each net in one piece
 routing      no open, short or rule break; 412,970 um of wire
-power        63.10 mW at TT on the workload, 45.02 mW of it in the SRAMs
+power        63.10 mW at TT on the workload, 45.02 mW of it in the SRAMs, glitch
+             power left out
 ir           VDD 1.47%, VSS 1.49% (limit 2%)
 drc          none beyond the stock classes (44,484 markers in 14 rules) in
              56 of 276 windows; the GDS equals the database
@@ -112,13 +126,53 @@ items that it checked are the following.
 - GDS: top cell ``genk_ae`` with the die's size and the two SRAM cells as
   empty black boxes, placed 4 and 5 times.
 
-4. Not run
-==========
+4. Not run or not proved
+========================
 
 The deck's other 220 windows were not checked in this run; five draws on
 the same layout saw 143 of the 276 (drc_draws.rst). Current density is not
 judged, since the kit gives no limit. Every SRAM figure rests on
 typical-only views.
+
+The rtl check is not a full proof of the final netlist against the RTL. It
+held ``scan_en`` at 0, left out the 16 ``scan_out`` bits, and proved 26,745
+of the 27,520 compare points: the other 445 outputs, all 771 SRAM inputs,
+the clocks and resets of all 8,768 registers, and the next states of 7,993
+of them. The prover left the next states of the other 775 registers
+undecided. These are loaded from wide adder trees and multipliers, and the
+check's points file lists them.
+
+The undecided registers are given by unit in the following table.
+
+=========================================  =====
+Registers                                  Bits
+=========================================  =====
+Correlator column sums (31 x 14)             434
+Error generator, quarter terms                84
+Metric, products and beat sum                 95
+Timing correlator, products and beat sum     162
+Total                                        775
+=========================================  =====
+
+Those 775 were compared only by simulation, in 64 random runs of 20,000
+cycles from reset, which showed no difference. The note names the first
+three correlator column bits, but the set is wider than the columns. The
+equiv check, on the same terms, proved the final netlist equal to the
+synthesized one at every point.
+
+The mutants check set aside mutant 14 of the draw over all modules, which
+its list gives as ``rtl/ae_sram_wide.sv:14: g_bank[1].u_decision_bank.ce
+stuck at 1 at pin ce_in of g_bank[1].u_sample_bank.u_macro``. Its change was
+shown to reach no output only under sign-off's assumptions that each SRAM
+behaves as a kit RAM and that scan stays off. It was not proved without
+them, so the rule set it aside and drew another. The draw then counted 30
+mutants, all caught, beside 3 proved equivalent. The control draw counted
+20, all caught, beside 1 proved equivalent. The note's "14" is the mutant's
+number, not a count.
+
+The power check took its switching activity from a simulation of the final
+netlist on the workload without cell delays, so the 63.10 mW holds no glitch
+power. The glitch share was not estimated.
 
 5. Earlier release run
 ======================
