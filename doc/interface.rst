@@ -148,7 +148,9 @@ move on. No burst is lost.
 -------------
 
 The registers are listed in the following table. Addresses are byte
-addresses, ``paddr[1:0]`` is ignored, and undefined bits read 0.
+addresses, ``paddr[1:0]`` is ignored, and undefined bits read 0. ``SATURATED``
+exists from release 1.1 on. In release 1.0 its address is not listed, so an
+access to it ends with PSLVERR.
 
 =======  ============  ============  ===================================================  ==========
 Address  Name          Access        Fields                                               Reset
@@ -168,6 +170,8 @@ Address  Name          Access        Fields                                     
 0x024    BURSTS_DONE   RO, W clears  [31:0] bursts whose update finished, wrapping        0x00000000
 0x028    COEF_ADDR     RW            [7:0] store address {lane, index}                    0x00000000
 0x02C    COEF_DATA     RW            state at COEF_ADDR, section 5.3                      none
+0x030    SATURATED     RO, W1C       [7:0] bit L: a state of lane L was clamped           0x00000000
+                                     (release 1.1 and later)
 0x040    LAG_MASK0     RW            bit j < LAGS: update index j; bit 31: phase          implemented
   ...    ...                                                                              bits set
 0x05C    LAG_MASK7     RW            as LAG_MASK0, for lane 7
@@ -181,18 +185,29 @@ Address  Name          Access        Fields                                     
 
 Writes to RW registers take effect on the bytes whose ``pstrb`` bit is set. A
 write of any value to a counter clears it. A write to a read-only register
-other than a counter has no effect and ends OKAY. An access to an address that
-the table does not list ends with PSLVERR, read data 0 and no effect.
-``pprot`` is ignored. Configuration changes take effect for requests and
-updates that start after the write completes. A lane's mask is sampled when
-its update starts, and the steps as each state is processed, so a step
-written while an update is running may or may not apply to that update. A
-write that clears a counter wins against an event in the same cycle.
-``STATUS.3`` falls at the update's last store write, before its last tap
-transfer is accepted.
+other than a counter or ``SATURATED`` has no effect and ends OKAY. An access
+to an address that the table does not list ends with PSLVERR, read data 0 and
+no effect. ``pprot`` is ignored. Configuration changes take effect for
+requests and updates that start after the write completes. A lane's mask is
+sampled when its update starts, and the steps as each state is processed, so
+a step written while an update is running may or may not apply to that
+update. A write that clears a counter wins against an event in the same
+cycle. ``STATUS.3`` falls at the update's last store write, before its last
+tap transfer is accepted.
 
 The metric register of a lane is written when a burst of that lane completes
 its analysis, before the burst's tap transfers.
+
+In release 1.1 and later, bit L of ``SATURATED`` is set when the update unit
+writes a state of lane L, the phase state (index 31) included, whose sum was
+outside the 24-bit range and was therefore clamped to 0x7FFFFF or 0x800000
+(section 3.4 of the specification). A sum that is exactly 0x7FFFFF or
+0x800000 does not set it. A write with ``pstrb[0]`` at 1 clears the bits for
+which ``pwdata[7:0]`` holds a 1 and leaves the others (W1C). A write with
+``pstrb[0]`` at 0 has no effect. A set and a clear of the same bit in one
+``clk`` cycle leave the bit set, which is the reverse of the counter rule
+above, so that no clamp is lost. Section 10 gives the outcome as seen at the
+ports.
 
 5.3 Coefficient store access
 ----------------------------
@@ -233,7 +248,8 @@ While the core domain is in reset, and for at least 16 ``clk`` cycles after
 - capture words are ignored and not counted, and ``cap_req`` is low;
 - ``tap_valid`` is low, and a transfer that was pending is withdrawn, never
   completed later;
-- every register returns to its reset value, so the engine is disabled;
+- every register returns to its reset value, so the engine is disabled and
+  ``SATURATED`` reads 0 (release 1.1 and later);
 - the halves, the accumulators and the update unit are emptied, and the
   metric registers read 0 afterwards;
 - the coefficient store keeps its contents, except that a state whose
@@ -255,7 +271,8 @@ is dropped without acknowledgement. A write may or may not have taken effect,
 and a store access that was waiting behind an update is dropped. After the
 reset the core side takes requests only from idle, so the first access after
 ``presetn`` rises completes normally and is never answered by an acknowledge of
-an older access. The core domain and the pass-through keep running.
+an older access. The core domain and the pass-through keep running, and
+``SATURATED`` keeps its bits (release 1.1 and later).
 
 7.3 First access after a reset
 ------------------------------
@@ -323,4 +340,24 @@ cap_first sampled in the cycle a request times      the word is accepted if ``ca
 out                                                 edge; REQ_TIMEOUTS may or may not count the request
 APB write to STEP or LAG_MASK during an update      free: the update may use the old or the new value
 APB access pending when either reset begins         sections 7.1 and 7.2
+Clamped state write of lane L and APB write that    the bit stays set if the write completes before the edge that
+clears ``SATURATED`` bit L (release 1.1 and later)  launches the state's tap word, or before the edge that launches
+                                                    the word ahead of it when the two follow back to back; the bit
+                                                    is cleared if the write starts after the edge that accepts the
+                                                    state's tap transfer; between these, either
+Clamped state write of lane L and APB read of       at the same edges, a read that completes before them returns
+``SATURATED`` (release 1.1 and later)               bit L as it was, and one that starts after the transfer is
+                                                    accepted returns it set; between these, either
 ==================================================  ==============================================================
+
+In the rows on ``SATURATED``, an APB access starts at the rising ``pclk``
+edge that samples its setup phase (``psel`` 1, ``penable`` 0) and completes at
+the rising ``pclk`` edge that samples PREADY at 1. A tap word is launched at
+the rising ``clk`` edge after which ``tap_valid`` is 1 with its ``tap_addr``,
+and its transfer is accepted at the rising ``clk`` edge that samples
+``tap_valid`` and ``tap_ready`` at 1. Two words follow back to back when
+``tap_valid`` stays 1 from the first to the second. When ``tap_valid`` rises
+with the clamped state's word, the bit is set at the ``clk`` edge before the
+one that launches the word. Otherwise the bit is set after the edge that
+launches the word ahead of it and before the edge that launches its own. A
+later clamped state of the same lane sets the bit again.

@@ -13,6 +13,8 @@ PHASE_INDEX = 31
 
 STEP_RESET = 0x000A0A0A
 
+RELEASES = ("1.0", "1.1")
+
 
 # ---------------------------------------------------------------------------
 # Fixed-point helpers
@@ -130,10 +132,13 @@ def analyze(words, h, lags=LAGS):
 class Engine:
     """States, configuration and results as software and the lanes see them."""
 
-    def __init__(self, lags=LAGS):
+    def __init__(self, lags=LAGS, release="1.0"):
         if not 16 <= lags <= 31:
             raise ValueError("LAGS must be 16 to 31")
+        if release not in RELEASES:
+            raise ValueError("release must be one of %s" % ", ".join(RELEASES))
         self.lags = lags
+        self.release = release
         self.states = [[0] * 32 for _ in range(LANES)]
         self.reset_core()
 
@@ -142,6 +147,15 @@ class Engine:
         self.masks = [mask_bits(self.lags)] * LANES
         self.metrics = [0] * LANES
         self.bursts_done = 0
+        self.saturated = 0
+
+    # SATURATED, release 1.1 and later
+    def has_saturated(self):
+        return self.release != "1.0"
+
+    def clear_saturated(self, data, strb):
+        if strb & 1:
+            self.saturated &= ~data & 0xFF
 
     # Configuration
     def step_fields(self):
@@ -179,7 +193,10 @@ class Engine:
             else:
                 acc, step = analysis.columns[j], ffe_step
             old = self.states[lane][j]
-            new = saturate(old + (acc >> step), 24)
+            total = old + (acc >> step)
+            new = saturate(total, 24)
+            if new != total and self.has_saturated():
+                self.saturated |= 1 << lane
             self.states[lane][j] = new
             writes.append((j, old, new, (lane << 5) | j, tap_round(new) & 0x3FF))
         self.bursts_done += 1
