@@ -216,6 +216,8 @@ $(HANDOFF_DIR)/genk_ae.lef: $(FINAL_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIF
 # Sign-off: the whole build from a clean checkout, then every check
 # ---------------------------------------------------------------------------
 
+include eco/eco.mk
+
 -include scripts/checks.mk
 
 SIGNOFF_ARGS ?=
