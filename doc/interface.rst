@@ -198,16 +198,21 @@ tap transfer is accepted.
 The metric register of a lane is written when a burst of that lane completes
 its analysis, before the burst's tap transfers.
 
-In release 1.1 and later, bit L of ``SATURATED`` is set when the update unit
-writes a state of lane L, the phase state (index 31) included, whose sum was
-outside the 24-bit range and was therefore clamped to 0x7FFFFF or 0x800000
-(section 3.4 of the specification). A sum that is exactly 0x7FFFFF or
-0x800000 does not set it. A write with ``pstrb[0]`` at 1 clears the bits for
-which ``pwdata[7:0]`` holds a 1 and leaves the others (W1C). A write with
-``pstrb[0]`` at 0 has no effect. A set and a clear of the same bit in one
-``clk`` cycle leave the bit set, which is the reverse of the counter rule
-above, so that no clamp is lost. Section 10 gives the outcome as seen at the
-ports.
+In release 1.1 and later, bit L of ``SATURATED`` records that the update unit
+has written a state of lane L, the phase state (index 31) included, whose sum
+was outside the 24-bit range and was therefore clamped to 0x7FFFFF or
+0x800000 (section 3.4 of the specification). A sum that is exactly 0x7FFFFF
+or 0x800000 does not set it. The bit is set at the ``clk`` edge that launches
+the clamped state's tap transfer (section 10), which is later than its store
+write when the tap port is held. ``STATUS.3`` can then fall before the bit of
+the update's last state is set, but the bit is set before ``BURSTS_DONE``
+counts the burst.
+
+A write with ``pstrb[0]`` at 1 clears the bits for which ``pwdata[7:0]`` holds
+a 1 and leaves the others (W1C). A write with ``pstrb[0]`` at 0 has no effect.
+A set and a clear of the same bit in one ``clk`` cycle leave the bit set,
+which is the reverse of the counter rule above, so that no clamp is lost.
+Section 10 gives the outcome as seen at the ports.
 
 5.3 Coefficient store access
 ----------------------------
@@ -340,24 +345,22 @@ cap_first sampled in the cycle a request times      the word is accepted if ``ca
 out                                                 edge; REQ_TIMEOUTS may or may not count the request
 APB write to STEP or LAG_MASK during an update      free: the update may use the old or the new value
 APB access pending when either reset begins         sections 7.1 and 7.2
-Clamped state write of lane L and APB write that    the bit stays set if the write completes before the edge that
-clears ``SATURATED`` bit L (release 1.1 and later)  launches the state's tap word, or before the edge that launches
-                                                    the word ahead of it when the two follow back to back; the bit
-                                                    is cleared if the write starts after the edge that accepts the
-                                                    state's tap transfer; between these, either
-Clamped state write of lane L and APB read of       at the same edges, a read that completes before them returns
-``SATURATED`` (release 1.1 and later)               bit L as it was, and one that starts after the transfer is
-                                                    accepted returns it set; between these, either
+Clamped state of lane L and APB write that clears   the bit stays set if the write completes before the edge that
+``SATURATED`` bit L (release 1.1 and later)         launches the state's tap transfer; it is cleared if the write
+                                                    starts after the edge that accepts that transfer; between
+                                                    these, either
+Clamped state of lane L and APB read of             a read that completes before the launch edge returns bit L as
+``SATURATED`` (release 1.1 and later)               it was; one that starts after the accepting edge returns it
+                                                    set; between these, either
 ==================================================  ==============================================================
 
 In the rows on ``SATURATED``, an APB access starts at the rising ``pclk``
 edge that samples its setup phase (``psel`` 1, ``penable`` 0) and completes at
-the rising ``pclk`` edge that samples PREADY at 1. A tap word is launched at
-the rising ``clk`` edge after which ``tap_valid`` is 1 with its ``tap_addr``,
-and its transfer is accepted at the rising ``clk`` edge that samples
-``tap_valid`` and ``tap_ready`` at 1. Two words follow back to back when
-``tap_valid`` stays 1 from the first to the second. When ``tap_valid`` rises
-with the clamped state's word, the bit is set at the ``clk`` edge before the
-one that launches the word. Otherwise the bit is set after the edge that
-launches the word ahead of it and before the edge that launches its own. A
-later clamped state of the same lane sets the bit again.
+the rising ``pclk`` edge that samples PREADY at 1. A tap transfer is launched
+at the rising ``clk`` edge after which ``tap_valid`` is 1 with its word. When
+it follows the transfer ahead of it back to back, with ``tap_valid`` staying
+at 1, that is the edge that accepts the transfer ahead. A transfer is
+accepted at the rising ``clk`` edge that samples ``tap_valid`` and
+``tap_ready`` at 1. The bit is set at the launch edge, however long the word
+waited behind a held tap port, and a later clamped state of the same lane
+sets it again.
