@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# eco_check.tcl : timing, antennas and routing faults of a layout
+# ---------------------------------------------------------------------------
+
+# One corner a session, so that no clock latency mixes the corners
+set corner $::env(ECO_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ECO_CHECK_DB)
+
+# The project's constraints, not the flow's written copy, whose driving
+# cells name the slow library. Port budgets follow the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_CHECK_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_CHECK_SPEF)
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+
+puts "Corner $corner"
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set report [open $::env(ECO_CHECK_REPORT) w]
+puts $report [format "%-6s setup_worst_ps %7.1f  setup_tns_ps %9.1f  hold_worst_ps %7.1f  hold_tns_ps %9.1f" \
+  $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+# ---------------------------------------------------------------------------
+# Antennas and routing faults
+# ---------------------------------------------------------------------------
+
+# Needed once, so only where a report is named
+if {[info exists ::env(ECO_CHECK_DRC)]} {
+  set antennas [check_antennas -report_file $::env(ECO_CHECK_DRC).antennas]
+  detailed_route -check_only -output_drc $::env(ECO_CHECK_DRC)
+  set drc [open $::env(ECO_CHECK_DRC)]
+  set faults [regexp -all -line {^violation type:} [read $drc]]
+  close $drc
+  puts $report "antenna_violations $antennas"
+  puts $report "routing_violations $faults"
+}
+close $report
+
+if {[info exists faults] && ($antennas || $faults)} {
+  utl::error FLW 990 "$faults routing and $antennas antenna violations."
+}
