@@ -25,10 +25,11 @@ CHECK_NETLIST ?= $(PNR_DIR)/placed.v
 FLOORPLAN_DEF ?= $(PNR_DIR)/floorplan.def
 SLICE_SITES   ?= $(PNR_DIR)/slice_sites.tsv
 SCAN_REPORT   ?= $(PNR_DIR)/reports/asap7/genk_ae/base/scan_chains.txt
+TB_DIR        ?= tb
 
 CHECK_VARS = CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
              SLICE_SITES=$(SLICE_SITES) SCAN_REPORT=$(SCAN_REPORT) OWN_DIR=$(OWN_DIR) \
-             RTL_FILES="$(RTL_FILES)"
+             RTL_FILES="$(RTL_FILES)" TB_DIR=$(TB_DIR)
 
 OWN_CHECKS = scan-shift reset-x utilization slvt-share slice-distance
 
@@ -78,7 +79,7 @@ scan-shift: $(CELL_MODELS)
 	  > $(OWN_DIR)/scan/chains.f
 	@echo "netlist $(CHECK_NETLIST), chains from $(SCAN_REPORT)"
 	@$(call simulate_gates,scan_shift_tb,$(OWN_DIR)/scan/scan_shift.log, \
-	  -f tb/scan/scan_shift.f -f $(OWN_DIR)/scan/chains.f $(CHECK_NETLIST) $(CELL_MODELS)); \
+	  -f $(TB_DIR)/scan/scan_shift.f -f $(OWN_DIR)/scan/chains.f $(CHECK_NETLIST) $(CELL_MODELS)); \
 	status=$$?; \
 	sed -n '/^chain  clock/,$$p' $(OWN_DIR)/scan/scan_shift.log; \
 	test $$status -eq 0 && grep -q '^SCAN PASS' $(OWN_DIR)/scan/scan_shift.log
@@ -93,13 +94,13 @@ reset-x: $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "reset-x: no netlist $(CHECK_NETLIST)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/reset_x
 	@echo "RTL: $(words $(RTL_FILES)) files"
-	@$(call simulate,reset_x_tb,$(OWN_DIR)/reset_x/rtl.log,-f tb/reset_x/reset_x_rtl.f $(RTL_FILES)); \
+	@$(call simulate,reset_x_tb,$(OWN_DIR)/reset_x/rtl.log,-f $(TB_DIR)/reset_x/reset_x_rtl.f $(RTL_FILES)); \
 	status=$$?; \
 	grep -v "warning:" $(OWN_DIR)/reset_x/rtl.log; \
 	test $$status -eq 0 && grep -q '^RESET_X PASS' $(OWN_DIR)/reset_x/rtl.log
 	@echo "netlist $(CHECK_NETLIST)"
 	@$(call simulate_gates,reset_x_tb,$(OWN_DIR)/reset_x/netlist.log, \
-	  -f tb/reset_x/reset_x_netlist.f $(CHECK_NETLIST) $(CELL_MODELS)); \
+	  -f $(TB_DIR)/reset_x/reset_x_netlist.f $(CHECK_NETLIST) $(CELL_MODELS)); \
 	status=$$?; \
 	grep -v "warning:" $(OWN_DIR)/reset_x/netlist.log; \
 	test $$status -eq 0 && grep -q '^RESET_X PASS' $(OWN_DIR)/reset_x/netlist.log
