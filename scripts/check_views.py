@@ -360,6 +360,23 @@ def read_lef(path):
     return macros
 
 
+def compare_lef(report, path, reference, top):
+    report.section("LEF %s against %s" % (path, reference))
+    macro = read_lef(path).get(top)
+    earlier = read_lef(reference).get(top)
+    if macro is None or earlier is None:
+        report.miss("macro %s in both LEF files" % top)
+        return
+    report.expect(macro.size == earlier.size, "SIZE %s, earlier %s" % (macro.size, earlier.size))
+    report.expect(set(macro.pins) == set(earlier.pins), "%d pins, earlier %d, %d names in one only" % (
+        len(macro.pins), len(earlier.pins), len(set(macro.pins) ^ set(earlier.pins))))
+    changed = [name for name in sorted(set(macro.pins) & set(earlier.pins))
+               if (macro.pins[name].direction, macro.pins[name].use, sorted(macro.pins[name].shapes))
+               != (earlier.pins[name].direction, earlier.pins[name].use, sorted(earlier.pins[name].shapes))]
+    report.expect(not changed, "pin direction, use and shapes equal: %s" % (
+        "all %d" % len(macro.pins) if not changed else "%d differ, %s" % (len(changed), examples(changed))))
+
+
 def union_area(rects):
     xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
     area = 0.0
@@ -1378,6 +1395,7 @@ def main():
     parser.add_argument("--slew", type=float, default=20.0, help="slew in ps for the Liberty tables")
     parser.add_argument("--supply-layer", default="M9")
     parser.add_argument("--srams", type=int, default=9, help="SRAM macros in the block")
+    parser.add_argument("--same-lef", help="LEF of an earlier release whose size and pins must stay")
     args = parser.parse_args()
 
     report = Report()
@@ -1440,6 +1458,8 @@ def main():
         macro = guarded(check_lef, report, lef_path, top, ports, plan, die, config, args.supply_layer)
     else:
         report.miss("LEF not checked: no LEF, ports, outline or pin plan")
+    if args.same_lef:
+        guarded(compare_lef, report, lef_path, args.same_lef, top)
 
     # Constraints of the timing views
     sdc_path = os.path.join(handoff, "%s_func.sdc" % top)
