@@ -196,21 +196,26 @@ handoff: $(HANDOFF_DIR)/genk_ae.lef
 
 # The timing views are written from constraints without the driving cell,
 # which the model would otherwise count into every arc.
-$(HANDOFF_DIR)/genk_ae.lef: $(FINAL_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_DIR)/view.sdc
+# $(call write_views,HANDOFF_DIR,RESULTS_DIR)
+define write_views
+	rm -rf $(1)
+	mkdir -p $(1)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(1)/view.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_DB=$(abspath $(RESULTS)/6_final.odb) \
-	  HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/view.sdc) HANDOFF_SPEF=$(abspath $(RESULTS)/6_final.spef) \
-	  $(call layout_script,flow/handoff.tcl,$(HANDOFF_DIR)/view_$$corner.log) || exit 1; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(1)) HANDOFF_DB=$(abspath $(2)/6_final.odb) \
+	  HANDOFF_SDC=$(abspath $(1)/view.sdc) HANDOFF_SPEF=$(abspath $(2)/6_final.spef) \
+	  $(call layout_script,flow/handoff.tcl,$(1)/view_$$corner.log) || exit 1; \
 	done
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/genk_ae.gds
-	cp $(FINAL_V) $(HANDOFF_DIR)/genk_ae.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/genk_ae.spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
-	rm $(HANDOFF_DIR)/view.sdc
-	test -s $@
+	cp $(2)/6_final.gds $(1)/genk_ae.gds
+	cp $(2)/6_final.v $(1)/genk_ae.v
+	cp $(2)/6_final.spef $(1)/genk_ae.spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(1)/
+	rm $(1)/view.sdc
+	test -s $(1)/genk_ae.lef
+endef
+
+$(HANDOFF_DIR)/genk_ae.lef: $(FINAL_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call write_views,$(HANDOFF_DIR),$(RESULTS))
 
 # ---------------------------------------------------------------------------
 # Sign-off: the whole build from a clean checkout, then every check
@@ -222,14 +227,18 @@ include eco/eco.mk
 
 SIGNOFF_ARGS ?=
 
-# The project's own checks run on the final DEF and netlist even when the
-# command fails, and either failure fails the target.
-signoff: final handoff
+# Release 1.0 and the release 1.1 ECO on its routed database, each signed
+# off with its own configuration. The project's own checks and the checks of
+# the hand-off views run even when the command fails, and any failure fails
+# the target. The views handed over are those of the ECO layout.
+signoff: final handoff eco-cases eco-final eco-handoff
 	status=0; \
 	signoff run signoff/genk_ae.toml $(SIGNOFF_ARGS) || status=1; \
-	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks \
-	  CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_V) || status=1;) \
+	$(MAKE) --no-print-directory own-checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_V) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/genk_ae_saturated.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
 	exit $$status
 
 # The hand-off views against the RTL, the pin script and the final layout

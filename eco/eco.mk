@@ -7,7 +7,7 @@ ECO_SRC     = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_RTL     = $(sort $(addprefix $(ECO_SRC)/,$(RTL_FILES) $(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(ECO_PATCHES))))
 
-.PHONY: eco-src eco-cases eco-synth eco-edits eco-place eco-route eco-final eco-check eco-own-checks
+.PHONY: eco-src eco-cases eco-synth eco-edits eco-place eco-route eco-final eco-check eco-own-checks eco-handoff eco-views
 
 # ---------------------------------------------------------------------------
 # Patched copy of the RTL and testbench
@@ -198,3 +198,20 @@ eco-own-checks: $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks CHECK_DEF=$(ECO_FINAL_DEF) \
 	  CHECK_NETLIST=$(ECO_FINAL_V) SCAN_REPORT=$(ECO_CHAINS) RTL_FILES="$(ECO_RTL)" TB_DIR=$(ECO_SRC)/tb \
 	  OWN_DIR=build/own_checks_eco
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the ECO layout
+# ---------------------------------------------------------------------------
+
+ECO_HANDOFF_DIR = $(PNR_DIR)/handoff_eco
+
+eco-handoff: $(ECO_HANDOFF_DIR)/genk_ae.lef
+
+$(ECO_HANDOFF_DIR)/genk_ae.lef: $(ECO_FINAL_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call write_views,$(ECO_HANDOFF_DIR),$(ECO_RESULTS))
+
+# The views against the patched RTL and the ECO layout; the LEF must keep
+# the size and pins of release 1.0.
+eco-views: $(ECO_HANDOFF_DIR)/genk_ae.lef $(HANDOFF_DIR)/genk_ae.lef
+	python3 scripts/check_views.py --handoff $(ECO_HANDOFF_DIR) --rtl $(ECO_SRC)/rtl/genk_ae.sv --pins flow/pins.tcl \
+	  --def $(ECO_FINAL_DEF) --same-lef $(HANDOFF_DIR)/genk_ae.lef
