@@ -39,6 +39,8 @@ signoff_partial() {
 threads=4
 
 check signoff_fn signoff_partial signoff run -j $threads signoff/genk_ae.toml --only lock,design,bench,mutants,coverage
+check eco_src make --no-print-directory eco-cases
+check eco_fn signoff_partial signoff run -j $threads signoff/genk_ae_saturated.toml --only lock,design,bench,mutants,coverage
 check model python3 -m pytest -q tests
 
 # ---------------------------------------------------------------------------
