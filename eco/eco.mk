@@ -16,7 +16,7 @@ ECO_RTL     = $(sort $(addprefix $(ECO_SRC)/,$(RTL_FILES) $(shell sed -n 's|^+++
 eco-src: $(ECO_SRC)/applied
 
 $(ECO_DIR)/src.sha: FORCE
-	$(call content_stamp,$(RTL_FILES) $(shell find tb -type f | sort) $(ECO_PATCHES) eco/eco.mk,)
+	$(call content_stamp,$(RTL_FILES) $(shell find tb -type f | sort) $(ECO_PATCHES),)
 
 $(ECO_SRC)/applied: $(ECO_DIR)/src.sha
 	rm -rf $(ECO_SRC)
