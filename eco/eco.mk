@@ -179,14 +179,19 @@ ECO_CHECK_DIR = $(ECO_DIR)/check
 
 eco-check: $(ECO_FINAL_GDS)
 	mkdir -p $(ECO_CHECK_DIR)
+	awk -F'\t' '$$1 == "cell" { print $$2 }' $(ECO_EDITS_DIR)/summary.tsv > $(ECO_CHECK_DIR)/cells.txt
 	for corner in slow fast; do \
 	  . $(ECO_ENV) && env ECO_CORNER=$$corner ECO_CHECK_DB=$(abspath $(ECO_RESULTS))/6_final.odb \
+	    ECO_CHECK_CELLS=$(abspath $(ECO_CHECK_DIR))/cells.txt ECO_CHECK_PATHS=$(abspath $(ECO_CHECK_DIR))/$$corner \
 	    ECO_CHECK_SDC=$(abspath $(SDC_FUNC)) ECO_CHECK_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
 	    ECO_CHECK_REPORT=$(abspath $(ECO_CHECK_DIR))/$$corner.txt \
 	    $$(test $$corner = slow && echo ECO_CHECK_DRC=$(abspath $(ECO_CHECK_DIR))/drc.rpt) \
 	    $(call layout_script,flow/eco_check.tcl,$(ECO_CHECK_DIR)/$$corner.log) || exit 1; \
 	  cat $(ECO_CHECK_DIR)/$$corner.txt; \
 	done
+	python3 scripts/timing_triage.py $(foreach c,slow fast,$(foreach k,setup hold,$(ECO_CHECK_DIR)/$(c).$(k).rpt)) \
+	  > $(ECO_CHECK_DIR)/triage.txt
+	head -40 $(ECO_CHECK_DIR)/triage.txt
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the ECO layout

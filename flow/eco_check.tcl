@@ -30,6 +30,28 @@ set report [open $::env(ECO_CHECK_REPORT) w]
 puts $report [format "%-6s setup_worst_ps %7.1f  setup_tns_ps %9.1f  hold_worst_ps %7.1f  hold_tns_ps %9.1f" \
   $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
+# Paths through the outputs of the ECO's cells, for the timing triage
+if {[info exists ::env(ECO_CHECK_CELLS)]} {
+  set list [open $::env(ECO_CHECK_CELLS)]
+  set pins {}
+  foreach name [split [string trim [read $list]] "\n"] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 991 "ECO cell $name is not in the layout."
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  close $list
+  foreach {check delay} {setup max hold min} {
+    report_checks -through $pins -path_delay $delay -group_path_count 20 -endpoint_path_count 1 \
+      -fields {slew cap input_pins nets} -digits 1 > $::env(ECO_CHECK_PATHS).$check.rpt
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Antennas and routing faults
 # ---------------------------------------------------------------------------
