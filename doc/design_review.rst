@@ -129,3 +129,48 @@ The second review found the cases listed in the following table.
      - moderate
      - One sampling point: h is read when the burst has opened, just before its analysis. A write before cap_first is used, one after the first tap is not, and in between the order is free
      - Run ``req_gap``
+
+The plan of the release 1.1 ECO (plan, section 12) was reviewed before any
+work on it, and the bench of the change found one more case (E6). The cases
+are listed in the following table. Sign-off items are those of the ECO's
+configuration, signoff/genk_ae_saturated.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Taking the read-data and error registers' whole fan-in cones from the new synthesis and sweeping the old gates removes release 1.0 cells, and frozen placement fails
+     - serious
+     - The change sits in two modules that synthesis keeps apart. Their gates are put in front of the D pins of the changed registers, and every 1.0 cell stays
+     - Frozen items placement and clock_tree, figures cells_removed 0 and cells_moved 0, and equiv of the ECO netlist with the patched synthesis (run eco_saturated)
+   * - E2
+     - Incremental detailed routing moves neighbouring wires and clock trunks whatever their wire type, so the clock wiring under the released hold margins changes
+     - serious
+     - The changed nets are routed in a scratch session with every other net held as special wiring, and spliced back; the splice compares every other net with the start DEF
+     - Splice comparison at the route and final stages, frozen clock_tree with only the nine new sinks excepted, goal nets_rerouted, and sign-off slack in both modes at SS and FF
+   * - E3
+     - The scan shift check takes its chain lengths from the release 1.0 chain report, so chains that gained flops fail or go unflushed
+     - minor
+     - The ECO writes its own chain report and the check reads it; each new flop joins a chain next to a flop on its own leaf
+     - Scan shift check on the ECO netlist (16 chains), and the fault chain_report_of_release_1_0, which runs it with the 1.0 report and fails
+   * - E4
+     - No clock gate of the register file opens for a set, a clear and a reset alike, so a set with no APB access, or a clear, would be lost
+     - minor
+     - The flags sit on an ungated clk leaf with a hold term in their next state, as an exception to the clock gating rule
+     - Run ``saturated``: clamps with no APB traffic and then reads, and clears with no update running
+   * - E5
+     - The cycles of an APB write and a store write are not visible at the ports, so a port test cannot aim a set and a clear at one cycle
+     - minor
+     - The interface specification gives the window at the ports, and an assertion in ae_saturated checks that a set wins against a clear in the same cycle
+     - Run ``saturated`` (62 window trials), the assertion in every run, and the fault saturated_clear_wins, which the assertion catches
+   * - E6
+     - With the tap port held, the bit was set at the store write, long before the word was offered, so a clear that completed before the offer erased the clamp
+     - moderate
+     - A flop on the update unit's write clock keeps the clamp of the waiting word, and the bit is set when the tap port takes that word
+     - Run ``saturated``, back-to-back window trials; the RTL with the set at the store write fails it
