@@ -155,9 +155,12 @@ patch = "tests/faults/saturated_clear_wins.patch"
 fails = "bench"
 
 # The scan shift check must read the ECO's own chain report: with the
-# release 1.0 report, chains 5 and 11 are eight and one flop short.
+# release 1.0 report in its place, chains 5 and 11 are eight and one flop
+# short.
 [[fault]]
 name    = "chain_report_of_release_1_0"
-command = "make -f scripts/checks.mk scan-shift CHECK_DEF=build/flow/genk_ae/results/asap7/genk_ae/eco/6_final.def CHECK_NETLIST=build/flow/genk_ae/results/asap7/genk_ae/eco/6_final.v SCAN_REPORT=build/flow/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt TB_DIR=build/eco/src/tb OWN_DIR=build/own_checks_eco"
+build   = "cp build/flow/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt build/eco/edits/scan_chains.txt"
+command = "make -f scripts/checks.mk scan-shift CHECK_DEF=build/flow/genk_ae/results/asap7/genk_ae/eco/6_final.def CHECK_NETLIST=build/flow/genk_ae/results/asap7/genk_ae/eco/6_final.v SCAN_REPORT=build/eco/edits/scan_chains.txt TB_DIR=build/eco/src/tb OWN_DIR=build/own_checks_eco"
 says    = "SCAN FAIL"
-needs   = ["build/flow/genk_ae/results/asap7/genk_ae/eco/6_final.v"]
+needs   = ["build/flow/genk_ae/results/asap7/genk_ae/eco/6_final.v", "build/eco/edits/scan_chains.txt",
+           "build/flow/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
