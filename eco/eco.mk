@@ -220,3 +220,13 @@ $(ECO_HANDOFF_DIR)/genk_ae.lef: $(ECO_FINAL_GDS) flow/handoff.tcl $(SDC_FUNC) $(
 eco-views: $(ECO_HANDOFF_DIR)/genk_ae.lef $(HANDOFF_DIR)/genk_ae.lef
 	python3 scripts/check_views.py --handoff $(ECO_HANDOFF_DIR) --rtl $(ECO_SRC)/rtl/genk_ae.sv --pins flow/pins.tcl \
 	  --def $(ECO_FINAL_DEF) --same-lef $(HANDOFF_DIR)/genk_ae.lef
+
+# ---------------------------------------------------------------------------
+# Picture of the ECO's cells on the layout
+# ---------------------------------------------------------------------------
+
+doc/eco.png: $(ECO_FINAL_DEF) $(SLICE_TCL) flow/floorplan_picture.py
+	awk -F'\t' '$$1 == "cell" { print $$2 }' $(ECO_EDITS_DIR)/summary.tsv > $(ECO_DIR)/cells.txt
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(ECO_FINAL_DEF) --sites $(SLICE_SITES) \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --mark $(ECO_DIR)/cells.txt \
+	  --title "genk_ae release 1.1: the ECO's cells on the release 1.0 layout" $@

@@ -50,6 +50,7 @@ MACRO_PIN = (16, 16, 16)
 SITE_EDGE = (0, 0, 0)
 SITE_FILL = (40, 40, 40)
 PIN_MARK = (90, 90, 90)
+MARK = (230, 0, 230)
 
 # Cells never drawn
 SKIPPED_MASTER = re.compile(r"FILLER|DECAP|FILLCELL", re.IGNORECASE)
@@ -421,6 +422,8 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--mark", help="file of instance names drawn in magenta with a ring, such as an ECO's cells")
+    parser.add_argument("--title", default="genk_ae placement by unit")
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -454,7 +457,7 @@ def main():
     bracket_band = 46
     legend_row = 24
     legend_columns = 4
-    legend_rows = -(-(len(entries) + 3) // legend_columns)
+    legend_rows = -(-(len(entries) + 4) // legend_columns)
     scale = (args.width - 2 * margin) / (die_x1 - die_x0)
     die_top = margin + title_band + label_band
     die_height = round((die_y1 - die_y0) * scale)
@@ -563,14 +566,31 @@ def main():
         canvas.text(f"correlator columns {lags[0]} to {lags[-1]}, west to east",
                     (left + right) // 2, bracket + 22, 14, anchor="middle")
 
+    # marked cells, each ringed, since a cell is about a pixel wide
+    marked = []
+    if args.mark:
+        names = [line.strip() for line in open(args.mark) if line.strip()]
+        unknown = [name for name in names if name not in components]
+        if unknown:
+            sys.exit(f"floorplan_picture: {len(unknown)} marked cells are not in the DEF, such as {unknown[0]}")
+        for name in names:
+            master, (x, y, orient) = components[name]
+            x0, y0, x1, y1 = placed_box(x / dbu, y / dbu, orient, *sizes[master])
+            centre_x, centre_y = (px(x0) + px(x1)) // 2, (py(y0) + py(y1)) // 2
+            canvas.frame(centre_x - 5, centre_y - 5, centre_x + 5, centre_y + 5, MARK, 2)
+            fill_um(x0, y0, x1, y1, MARK)
+            marked.append(name)
+
     # title
-    canvas.text("genk_ae placement by unit", margin, margin + 18, 20)
+    canvas.text(args.title, margin, margin + 18, 20)
     canvas.text(f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, "
                 f"{sum(count for *_, count in entries):,} cells",
                 args.width - margin, margin + 18, 13, anchor="right")
 
     # legend
     legend = [(text + f" ({count:,})", colour, False) for _, text, colour, count in entries]
+    if marked:
+        legend.append((f"marked cells ({len(marked)}), ringed", MARK, False))
     legend += [("SRAM macro, pins dark", MACRO_FILL, True), ("scripted register sites", SITE_FILL, True),
                ("die and core outlines", CORE_FILL, True)]
     column_width = (args.width - 2 * margin) // legend_columns
