@@ -13,16 +13,23 @@ Genk-AE is delivered as one hardened ASAP7 block, ``genk_ae``, with nine SRAM
 macros inside it. The chip holds one copy in each of its 64 octal receiver
 macros. The ports and their behaviour are given in the Genk-AE Interface
 Specification. This document gives what the chip's floorplan, grid, clock
-tree and timing need from the block. Figures come from run hold_by_leaf
-(runs/hold_by_leaf.rst), whose layout release 1.0 rebuilds.
+tree and timing need from the block. Release 1.1 is the release 1.0 layout
+with the ``SATURATED`` register added by a functional ECO (plan, section 12),
+which changes no port, pin, macro or crossing. Figures come from run
+eco_saturated (runs/eco_saturated.rst) for release 1.1, and from run
+hold_by_leaf (runs/hold_by_leaf.rst), whose layout both releases rebuild,
+where release 1.0 is named.
 
 2. Views
 ========
 
-``make handoff`` writes the views listed in the following table into
-build/flow/genk_ae/handoff/, from the routed database of ``make final``.
-``make signoff`` builds them too, and then checks them with
-scripts/check_views.py (section 9).
+``make eco-handoff`` writes the release 1.1 views listed in the following
+table into build/flow/genk_ae/handoff_eco/, from the ECO's final database.
+``make handoff`` writes those of release 1.0 into build/flow/genk_ae/handoff/,
+from the routed database of ``make final``. ``make signoff`` builds both and
+checks them with scripts/check_views.py (section 9). The release 1.1 LEF has
+the size and the pins of release 1.0's, shape for shape, so a chip floorplan
+made for release 1.0 takes release 1.1 unchanged.
 
 ========================  =======================================================
 File                      Content
@@ -147,7 +154,10 @@ In scan shift both clocks run at 5.0 ns with ``scan_en`` high. Chains 0 to 14
 shift on ``clk`` and chain 15 on ``pclk``, and each stage inverts, because the
 kit's scan flop has only an inverted output. After the clock tree the chains
 are ordered leaf by leaf in the tree's order, so the chip's pattern generator
-must read the chain order from the routed netlist.
+must read the chain order from the routed netlist. Release 1.1 adds eight
+flops to chain 5 (587 stages) and one to chain 11 (580 stages), and the chain
+report that its scan shift check reads (build/eco/edits/scan_chains.txt)
+gives every chain's length.
 
 6. Port timing
 ==============
@@ -167,21 +177,23 @@ APB                pclk        2,250        2,250
 
 The timing models hold the arcs from the clock pins, with the tree's latency
 inside them, and not the mean arrival, so that is written beside each model
-(genk_ae_CORNER.arrival). The values of the release are given in the
-following table. The chip's tree should bring its own port registers to the
+(genk_ae_CORNER.arrival). The values of release 1.1 are given in the
+following table. Those of release 1.0 differ by less than 0.1 ps. The chip's tree should bring its own port registers to the
 same arrival at each corner, or the budgets shift by the difference.
 
 =====  ========  ========  ========
 Clock  SS (ps)   TT (ps)   FF (ps)
 =====  ========  ========  ========
-clk    222.0     167.1     136.1
-pclk   92.3      68.7      55.5
+clk    222.1     167.1     136.1
+pclk   92.4      68.8      55.6
 =====  ========  ========  ========
 
 With these arrivals the models meet every budget in the release's check of
-the views. The tightest input setup at SS is ``scan_in[8]`` on the 452 ps
-budget (692 of 876 ps), and the tightest input hold at FF is
-``pt_in_data[353]`` (112.7 ps of hold against 128.1 ps, the arrival less the
+the views. The tightest input setup at SS is ``tap_ready`` on the 407 ps
+budget (797 of 876 ps), since release 1.1 adds its path to the flags through
+the clamp pulse. In release 1.0 it was ``scan_in[8]`` on the 452 ps budget
+(692 of 876 ps). The tightest input hold at FF is
+``pt_in_data[353]`` (112.8 ps of hold against 128.1 ps, the arrival less the
 8 ps uncertainty).
 
 7. SRAMs
@@ -215,7 +227,9 @@ After routing every scripted register must sit within 2 um of its site
 ======================
 
 scripts/check_views.py holds the views to the RTL's ports, the pin script,
-the port budgets and the final layout, and ``make signoff`` runs it. It
+the port budgets and the final layout, and ``make signoff`` runs it on both
+releases. For release 1.1 it also compares the LEF's size and every pin's
+direction, use and shapes with release 1.0's LEF (``--same-lef``). It
 checks that the LEF's size equals the die, every pin is on its edge and
 layer in the pin script's order, obstructions cover M1 to M7 and the supply
 pins are on M9; that each Liberty view parses with every port, its
