@@ -35,6 +35,7 @@ hold_by_leaf, run 8 (f)    GDS         +45.9    0        +4.9     n/a          0
 hold_by_leaf, run 9 (g)    GDS         +45.4    0        +6.9     0.099 / 15   0 (e)  14,361    40,509
 hold_by_leaf               GDS         +42.5    0        +8.5     0.099 / 10   0 (e)  14,425    40,812
 release_1_0                GDS         +42.5    0        +8.5     0.099 / 10   0 (e)  14,425    40,812
+eco_saturated (h)          ECO, GDS    +42.6    0        +8.4     n/a          0 (e)  14,434    40,892
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -51,6 +52,8 @@ release_1_0                GDS         +42.5    0        +8.5     0.099 / 10   0
 (g) Its port buffers had been sized down to delay cells; it passed a whole
     sign-off and a release run of commit fb41851 before that was seen, and
     the closure layout below replaces it.
+(h) Release 1.1: the saturation-flag ECO on the routed layout of
+    release_1_0, signed off with its own configuration.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -90,3 +93,6 @@ block's are sign-off's on extracted parasitics.
 - ``release_1_0.rst``: ``make signoff`` under the release bars from a clean
   checkout of commit 7de5d6a, with each check's figure, what sign-off left
   unproved, and the checks of the hand-off views.
+- ``eco_saturated.rst``: the release 1.1 ECO on the routed release 1.0
+  database, with cells and nets added, moved and rerouted, timing before and
+  after, and the paths through the new logic.

@@ -15,3 +15,19 @@ genk_ae,setup_slack_ns,0.042522
 genk_ae,synth_cells,35488
 genk_ae,timed_endpoints,37804
 genk_ae,wire_length_um,412970
+genk_ae_saturated,bench_analysis_cycles,1024
+genk_ae_saturated,bench_latency_cycles,777
+genk_ae_saturated,bench_round_cycles,8192
+genk_ae_saturated,cell_area_um2,6949.47
+genk_ae_saturated,core_area_um2,25340.9
+genk_ae_saturated,die_area_um2,26074.9
+genk_ae_saturated,excepted_endpoints,344
+genk_ae_saturated,exceptions,14
+genk_ae_saturated,hold_slack_ns,0.008436
+genk_ae_saturated,max_delays_ns,0.903
+genk_ae_saturated,period_ns,0.903
+genk_ae_saturated,power_mw,63.1088
+genk_ae_saturated,setup_slack_ns,0.042602
+genk_ae_saturated,synth_cells,35592
+genk_ae_saturated,timed_endpoints,37840
+genk_ae_saturated,wire_length_um,413497
