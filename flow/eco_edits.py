@@ -370,13 +370,15 @@ def main():
     members = defaultdict(list)
     for instance, pin, net in edits.connects:
         members[net].append(instance)
-    new_names = {name for name, _ in edits.new_cells}
+    # Lists in the order of the edits, so that the hints repeat exactly
+    new_names = [name for name, _ in edits.new_cells]
+    new_set = set(new_names)
     fixed = {}
     for net, cells in members.items():
         for instance in cells:
-            if instance not in new_names:
+            if instance not in new_set:
                 fixed[instance] = edits.place(instance)
-    for net in edits.changed:
+    for net in sorted(edits.changed):
         if net in nets and net not in new_flops and net not in scan_nets:
             source = edits.driver(net)
             if source:
@@ -387,7 +389,7 @@ def main():
         fixed[driver] = edits.place(driver)
         members[f"{clock}:hint"] = flops + [driver]
     for net in list(members):
-        members[net] = [cell for cell in members[net] if cell in new_names or fixed.get(cell)]
+        members[net] = [cell for cell in members[net] if cell in new_set or fixed.get(cell)]
     hint = {name: None for name in new_names}
     for _ in range(30):
         for name in new_names:
