@@ -33,17 +33,24 @@ with its name and "0 passed, 1 failed". CI's checks run on four threads.
 
 The runs are listed in the following table.
 
-=========================================  ===========  ======================
-Run                                        Time         Result
-=========================================  ===========  ======================
-Before, fresh clone, bare environment      2 min 16 s   1 passed, 5 failed
-After, fresh clone, bare environment       10 min 13 s  6 passed, 0 failed
-After, machine environment, empty HOME     8 min 30 s   6 passed, 0 failed
-=========================================  ===========  ======================
+==========================================  ===========  ======================
+Run                                         Time         Result
+==========================================  ===========  ======================
+Before, fresh clone, bare environment       2 min 16 s   1 passed, 5 failed
+After, fresh clone, bare environment        10 min 13 s  6 passed, 0 failed
+After, machine environment, empty HOME      8 min 30 s   6 passed, 0 failed
+Release 1.1, fresh clone, bare environment  16 min 56 s  8 passed, 0 failed
+==========================================  ===========  ======================
 
 In the clean-build run the checks took 290 s (sign-off's function checks on
 four cores), 113 s (flow through placement), 172 s (early checks), 25 s
 (equivalence), 3 s (model test) and 9 s (own checks).
+
+The release 1.1 run (commit cc291d6) adds two checks: the patched copy with
+its generated cases (13 s) and sign-off's function checks on the ECO's
+configuration (345 s). Its other checks took 307 s (release 1.0's function
+checks), 137 s (flow), 175 s (early), 27 s (equivalence), 3 s and 9 s, with
+a release run of the block beside it on eight threads.
 
 With bc hidden from PATH, ``.ci/run`` ran ``apt-get update`` and installed bc.
 With the equivalence checker and the flow home pointed at absent paths, it

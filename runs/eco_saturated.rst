@@ -35,6 +35,12 @@ passed 5 of 5, the scan shift check flushing all 16 chains with the ECO's
 chain report, and the views check of the ECO's hand-off views (``make
 eco-views``) passed 114 items.
 
+After this run, a clean-checkout build of commit cc291d6 placed a few new
+cells one site apart from this run, because the location hints were
+computed over a Python set, whose order follows the interpreter's hash seed.
+Commit 9abb401 computes them over lists in the edits' order. Its placed DEF
+is byte for byte that of this run, so the figures below hold for it.
+
 2. Cells and nets
 =================
 
