@@ -11,6 +11,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 import time
 from collections import defaultdict
 
@@ -202,43 +203,52 @@ def outline_of(config):
 
 
 def read_pin_plan(path, die, core):
-    """Run the pin script against a stub database and record every place_pin."""
-    try:
-        import tkinter
-        interpreter = tkinter.Tcl()
-    except Exception as error:
-        raise ReadError("no Tcl interpreter for the pin script (tkinter): %s" % error)
-    placed = []
-
-    def place_pin(*words):
-        options = {}
-        index = 0
-        while index < len(words):
-            if words[index] == "-force_to_die_boundary":
-                options["force"] = True
-                index += 1
-            else:
-                options[words[index]] = words[index + 1]
-                index += 2
-        placed.append(options)
-        return ""
-
-    interpreter.createcommand("place_pin", place_pin)
+    """Run the pin script in tclsh against a stub database and record every place_pin."""
     units = 1000
-    box = "{xMin %d yMin %d xMax %d yMax %d}"
-    interpreter.eval("namespace eval ord {}")
-    interpreter.eval("proc ord::get_db_block {} { return stub_block }")
-    interpreter.eval("proc stub_block {method} { return [dict get {getDefUnits %d getDieArea stub_die "
-                     "getCoreArea stub_core} $method] }" % units)
-    interpreter.eval("proc stub_die {method} { return [dict get %s $method] }"
-                     % box % tuple(round(v * units) for v in die))
-    interpreter.eval("proc stub_core {method} { return [dict get %s $method] }"
-                     % box % tuple(round(v * units) for v in core))
+    box = "xMin %d yMin %d xMax %d yMax %d"
+    stubs = "\n".join([
+        "proc place_pin {args} {",
+        "  puts PIN",
+        "  for {set i 0} {$i < [llength $args]} {incr i} {",
+        "    set word [lindex $args $i]",
+        "    if {$word eq \"-force_to_die_boundary\"} { puts \"OPT $word 1\"; continue }",
+        "    incr i",
+        "    puts \"OPT $word [lindex $args $i]\"",
+        "  }",
+        "}",
+        "namespace eval ord {}",
+        "proc ord::get_db_block {} { return stub_block }",
+        "proc stub_block {method} { return [dict get {getDefUnits %d getDieArea stub_die "
+        "getCoreArea stub_core} $method] }" % units,
+        "proc stub_die {method} { return [dict get {%s} $method] }" % box % tuple(round(v * units) for v in die),
+        "proc stub_core {method} { return [dict get {%s} $method] }" % box % tuple(round(v * units) for v in core),
+        "source {%s}" % os.path.abspath(path),
+        "puts DONE",
+    ])
+    # A script file, not standard input, so that an unfinished command is an error
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(stubs + "\n")
     try:
-        interpreter.eval(open(path).read())
-    except Exception as error:
-        raise ReadError("pin script %s stopped: %s" % (path, error))
+        result = subprocess.run(["tclsh", script.name], capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ReadError("no Tcl interpreter for the pin script (tclsh): %s" % error)
+    finally:
+        os.unlink(script.name)
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or not lines or lines[-1] != "DONE":
+        raise ReadError("pin script %s stopped: %s" % (path, result.stderr.strip()[-300:] or "no end"))
+    placed = []
+    for line in lines[:-1]:
+        if line == "PIN":
+            placed.append({})
+        elif line.startswith("OPT ") and placed:
+            _, key, value = (line.split(" ", 2) + [""])[:3]
+            placed[-1][key] = True if key == "-force_to_die_boundary" else value
+        else:
+            raise ReadError("pin script %s printed an unread line: %s" % (path, line))
 
+    if not placed:
+        raise ReadError("pin script %s placed no pin" % path)
     plan = {}
     for options in placed:
         name = options.get("-pin_name")
