@@ -644,3 +644,37 @@ nets_rerouted  166    the 80 new nets, the existing nets whose pins changed, and
                       the held nets that blocked a new pin or lay beside a
                       routing fault
 =============  =====  ==============================================================
+
+12.4 Release figures
+--------------------
+
+The figures of release 1.1 (run release_1_1, a clean-checkout ``make
+signoff`` of commit f787b24 under the release bars) are given beside those
+of release 1.0 in the following table; release 1.0's are those of the same
+run, which equal run release_1_0's. Every figure of the ECO equals run
+eco_saturated's to the last digit printed.
+
+===============================  ======================  ====================
+Figure                           Release 1.0             Release 1.1
+===============================  ======================  ====================
+Placed cells without taps        40,812                  40,892
+Registers                        8,768                   8,777
+Setup slack, func, SS            +42.5 ps                +42.6 ps
+Setup slack, func, TT and FF     +235.1 and +285.1 ps    +178.5 and +250.7 ps
+Hold slack, FF                   +8.5 ps                 +8.4 ps
+Setup slack, shift, SS           +574.3 ps               +573.5 ps
+Static drop, VDD and VSS         1.47% and 1.49%         1.47% and 1.49%
+Power at TT, workload            63.1 mW                 63.1 mW
+Burst analysis                   1,024 cycles            1,024 cycles
+Round over eight lanes           8,192 cycles            8,192 cycles
+Capture to last tap              777 cycles              777 cycles
+Cells added, moved, removed      n/a                     80, 0, 0
+Nets rerouted                    n/a                     166
+===============================  ======================  ====================
+
+As in release 1.0, the power leaves out glitch power, the final netlist was
+compared with the RTL by proof at every point but the next states of 778
+registers in the correlator columns, the error generator, the metric and the
+timing correlator, which rest on 64 random runs of 20,000 cycles, and one
+mutant (an SRAM bank's enable held at 1) was set aside by sign-off's rule
+without a proof and redrawn. Every register of the change was proved.

@@ -96,3 +96,7 @@ block's are sign-off's on extracted parasitics.
 - ``eco_saturated.rst``: the release 1.1 ECO on the routed release 1.0
   database, with cells and nets added, moved and rerouted, timing before and
   after, and the paths through the new logic.
+- ``release_1_1.rst``: ``make signoff`` under the release bars from a clean
+  checkout of commit f787b24, which built release 1.0 and the ECO and signed
+  off both, with each check's figure, what sign-off left unproved, the views
+  checks and the earlier attempts.

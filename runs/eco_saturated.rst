@@ -95,7 +95,7 @@ Item                    Release 1.0  ECO          Worst path of the ECO layout
 ======================  ===========  ===========  ================================
 Setup, func, SS         +42.5 ps     +42.6 ps     same as 1.0 (u_metric)
 Setup, func, TT         +235.1 ps    +178.5 ps    ``tap_ready`` to ``flags_q[2]``
-Setup, func, FF         +281.2 ps    +250.7 ps    ``tap_ready`` to ``flags_q[2]``
+Setup, func, FF         +285.1 ps    +250.7 ps    ``tap_ready`` to ``flags_q[2]``
 Setup, shift, SS        +574.3 ps    +573.5 ps    same as 1.0
 Hold, func, SS          +22.4 ps     +21.7 ps     same as 1.0
 Hold, func, FF          +8.5 ps      +8.4 ps      same as 1.0
