@@ -40,6 +40,7 @@ Before, fresh clone, bare environment       2 min 16 s   1 passed, 5 failed
 After, fresh clone, bare environment        10 min 13 s  6 passed, 0 failed
 After, machine environment, empty HOME      8 min 30 s   6 passed, 0 failed
 Release 1.1, fresh clone, bare environment  16 min 56 s  8 passed, 0 failed
+Release 1.1 record, new machine             10 min 37 s  8 passed, 0 failed
 ==========================================  ===========  ======================
 
 In the clean-build run the checks took 290 s (sign-off's function checks on
@@ -51,6 +52,12 @@ its generated cases (13 s) and sign-off's function checks on the ECO's
 configuration (345 s). Its other checks took 307 s (release 1.0's function
 checks), 137 s (flow), 175 s (early), 27 s (equivalence), 3 s and 9 s, with
 a release run of the block beside it on eight threads.
+
+The run of commit 949931b, which records release 1.1, went the same way on
+a new machine with nothing else running: 190 s (release 1.0's function
+checks), 5 s (patched copy), 217 s (ECO function checks), 2 s (model test),
+90 s (flow), 18 s (equivalence), 109 s (early) and 3 s (own checks), 637 s
+in all. That machine had no pytest, and ``.ci/run`` installed it with pip.
 
 With bc hidden from PATH, ``.ci/run`` ran ``apt-get update`` and installed bc.
 With the equivalence checker and the flow home pointed at absent paths, it
