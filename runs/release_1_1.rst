@@ -9,8 +9,8 @@ Release 1.1: clean-checkout sign-off
 1. Run
 ======
 
-Commit f787b24 was cloned into a new folder beside the shared folders of the
-machine, with an empty build folder, an empty home folder and a PATH of the
+Commit f787b24 was cloned into a new folder on the machine, with an empty
+build folder, an empty home folder and a PATH of the
 system folders only, and the release was built and judged with::
 
    make signoff SIGNOFF_ARGS="--release -j 8"
