@@ -7,7 +7,7 @@ ECO_SRC     = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_RTL     = $(sort $(addprefix $(ECO_SRC)/,$(RTL_FILES) $(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(ECO_PATCHES))))
 
-.PHONY: eco-src eco-cases eco-synth eco-edits eco-place eco-route eco-final eco-check eco-own-checks eco-handoff eco-views
+.PHONY: eco-src eco-cases eco-synth eco-edits eco-place eco-route eco-final eco-check eco-net-diff eco-own-checks eco-handoff eco-views
 
 # ---------------------------------------------------------------------------
 # Patched copy of the RTL and testbench
@@ -192,6 +192,14 @@ eco-check: $(ECO_FINAL_GDS)
 	python3 scripts/timing_triage.py $(foreach c,slow fast,$(foreach k,setup hold,$(ECO_CHECK_DIR)/$(c).$(k).rpt)) \
 	  > $(ECO_CHECK_DIR)/triage.txt
 	head -40 $(ECO_CHECK_DIR)/triage.txt
+
+# ---------------------------------------------------------------------------
+# Nets that the ECO routed, sorted by what changed against the start DEF
+# ---------------------------------------------------------------------------
+
+eco-net-diff: $(ECO_FINAL_GDS)
+	python3 scripts/eco_net_diff.py --start $(ECO_START_DEF) --eco $(ECO_FINAL_DEF) \
+	  --routed $(ECO_ROUTE_DIR)/eco_routed_nets.txt
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the ECO layout

@@ -65,8 +65,16 @@ Nets rerouted                            166      sign-off frozen figure nets_re
 Router DRC, antennas after the splice    0, 0     flow/eco_check.tcl on the final database
 =======================================  =======  ===========================================
 
-Sign-off counts 166 rerouted nets against the router's 171. The difference
-was not traced. The splice check found every other net, both
+Sign-off counts 166 rerouted nets against the router's 171. ``make
+eco-net-diff`` (scripts/eco_net_diff.py), run on the DEFs of run
+release_1_1, which equal this run's figures, compared each of the 171 nets
+with the start DEF: 80 are new, 52 have changed pins, 34 held nets came back
+with new wiring, and 5 of the 30 nets released in the second round
+(``_10712_``, ``_13724_``, ``_13972_``, ``_13973_``, ``_13975_``) came back
+with their wiring as before, which sign-off does not count as rerouted. No
+net outside the list has other wiring or pins. The script was seen to fail
+on a copy of the final DEF with one point of one held net moved. The splice
+check found every other net, both
 supply nets and every start cell byte-identical to the release 1.0 DEF, at
 the route stage and again on the final DEF:
 
