@@ -34,7 +34,10 @@ reference = $(GATESYN) ref --top genk_ae --remove-port scan_out $(foreach l,$(3)
 # HB1xp67 to HB4xp67 are freed for hold repair, where one of them replaces a
 # string of buffers.
 LAYOUT_WEAK_CELLS = A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
-LAYOUT_DONT_USE   = *x1p*_ASAP7* $(LAYOUT_WEAK_CELLS) ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+LAYOUT_DONT_USE   = $(strip *x1p*_ASAP7* $(LAYOUT_WEAK_CELLS) ICG* DFFHQx4* DFFLQx4* DFFASRHQN* $(LAYOUT_DONT_USE_MORE))
+
+# A build may bar more cells, such as a threshold flavour that only its own
+# hook may use; none by default.
 
 # The tree builder's own options replace the stock ones. It spends skew on
 # timing unless -max_skew bounds it. The buffer list and the bound come
@@ -44,9 +47,12 @@ LAYOUT_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -root_buf $$(CTS_BUF_LIST) -max_ske
 # The router runs on more threads than the other steps.
 ROUTE_THREADS ?= 8
 
+# The layout settings; a build with settings of its own names its file.
+LAYOUT_CONFIG ?= flow/config.mk
+
 # $(call layout,WORK_HOME,STEPS..[,THREADS])
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
+           DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(abspath $(1)) \
            OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(if $(3),$(3),$(THREADS)) \
            DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CTS_ARGS='$(LAYOUT_CTS_ARGS)' $(LAYOUT_VARS) $(2)
 
