@@ -8,8 +8,8 @@ BUILD_DIR ?= build/flow
 comma     := ,
 space     := $(subst ,, )
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-SDC_FUNC   = constraints/genk_ae_func.sdc
-SDC_SHIFT  = constraints/genk_ae_shift.sdc
+SDC_FUNC  ?= constraints/genk_ae_func.sdc
+SDC_SHIFT ?= constraints/genk_ae_shift.sdc
 
 SYNTH_DIR  = $(BUILD_DIR)/synth
 NETLIST    = $(SYNTH_DIR)/genk_ae.v
@@ -18,6 +18,10 @@ RESULTS    = $(PNR_DIR)/results/asap7/genk_ae/base
 REPORTS    = $(PNR_DIR)/reports/asap7/genk_ae/base
 LOGS       = $(PNR_DIR)/logs/asap7/genk_ae/base
 PROOF_DIR  = $(abspath $(BUILD_DIR))/proof
+
+# The layout settings that a stage reads: release 1.0's, and a build's own
+# file where it names one
+LAYOUT_CONFIGS = $(sort flow/config.mk $(LAYOUT_CONFIG))
 
 FLOORPLAN_DEF = $(PNR_DIR)/floorplan.def
 SLICE_TCL     = $(PNR_DIR)/slice_placement.tcl
@@ -64,7 +68,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 floorplan: $(FLOORPLAN_DEF)
 
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) flow/config.mk flow/pins.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FUNC) $(LAYOUT_CONFIGS) flow/pins.tcl flow/macros.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl flow/views.tcl tools/tools.mk
 
 $(PNR_DIR)/floorplan.sha: $(NETLIST) FORCE
@@ -93,7 +97,7 @@ $(SLICE_TCL): $(FLOORPLAN_DEF) flow/slice_place.py
 
 place: $(PLACED_DEF)
 
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(SLICE_TCL) flow/config.mk flow/scan_stitch.tcl flow/scan_clock.tcl \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(SLICE_TCL) $(LAYOUT_CONFIGS) flow/scan_stitch.tcl flow/scan_clock.tcl \
                flow/place_reports.tcl flow/congestion.tcl flow/picture.tcl tools/tools.mk
 
 $(PNR_DIR)/place.sha: $(RESULTS)/2_floorplan.odb $(SLICE_TCL) FORCE
@@ -113,8 +117,8 @@ $(PLACED_DEF): $(PNR_DIR)/place.sha
 # ---------------------------------------------------------------------------
 
 CTS_ODB    = $(RESULTS)/4_cts.odb
-CTS_INPUTS = $(PLACED_DEF) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl \
-             flow/scan_clock.tcl $(SDC_FUNC) tools/tools.mk
+CTS_INPUTS = $(PLACED_DEF) $(LAYOUT_CONFIGS) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl \
+             flow/scan_clock.tcl $(SDC_FUNC) tools/tools.mk flow/slvt_swap.tcl
 
 cts: $(CTS_ODB)
 
@@ -131,8 +135,8 @@ $(CTS_ODB): $(PNR_DIR)/cts.sha
 
 GRT_ODB      = $(RESULTS)/5_1_grt.odb
 ROUTE_ODB    = $(RESULTS)/5_route.odb
-GRT_INPUTS   = $(CTS_ODB) flow/config.mk flow/route_reports.tcl tools/tools.mk
-ROUTE_INPUTS = $(GRT_ODB) flow/config.mk tools/tools.mk
+GRT_INPUTS   = $(CTS_ODB) $(LAYOUT_CONFIGS) flow/route_reports.tcl tools/tools.mk flow/slvt_swap.tcl
+ROUTE_INPUTS = $(GRT_ODB) $(LAYOUT_CONFIGS) tools/tools.mk
 
 route: $(ROUTE_ODB)
 
@@ -191,6 +195,7 @@ doc/layout.png: $(REPORTS)/routed.png
 
 HANDOFF_DIR     = $(PNR_DIR)/handoff
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_VT     ?= LVT
 
 handoff: $(HANDOFF_DIR)/genk_ae.lef
 
@@ -202,7 +207,7 @@ define write_views
 	mkdir -p $(1)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(1)/view.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(1)) HANDOFF_DB=$(abspath $(2)/6_final.odb) \
+	  HANDOFF_CORNER=$$corner HANDOFF_VT='$(HANDOFF_VT)' HANDOFF_DIR=$(abspath $(1)) HANDOFF_DB=$(abspath $(2)/6_final.odb) \
 	  HANDOFF_SDC=$(abspath $(1)/view.sdc) HANDOFF_SPEF=$(abspath $(2)/6_final.spef) \
 	  $(call layout_script,flow/handoff.tcl,$(1)/view_$$corner.log) || exit 1; \
 	done
@@ -222,6 +227,7 @@ $(HANDOFF_DIR)/genk_ae.lef: $(FINAL_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIF
 # ---------------------------------------------------------------------------
 
 include eco/eco.mk
+include grade/grade.mk
 
 -include scripts/checks.mk
 
@@ -252,8 +258,10 @@ views: $(HANDOFF_DIR)/genk_ae.lef
 
 SIGNOFF_CORES ?=
 
+SIGNOFF_CONFIG ?= signoff/genk_ae.toml
+
 early: $(PLACED_DEF)
-	signoff run signoff/genk_ae.toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \

@@ -15,7 +15,9 @@ export DESIGN_NAME     = genk_ae
 export DESIGN_NICKNAME = genk_ae
 
 export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE        = $(PROJECT_DIR)/constraints/genk_ae_func.sdc
+# A build with its own constraints names them in FUNC_SDC.
+FUNC_SDC              ?= $(PROJECT_DIR)/constraints/genk_ae_func.sdc
+export SDC_FILE        = $(FUNC_SDC)
 
 # ---------------------------------------------------------------------------
 # Libraries and corners
@@ -84,7 +86,7 @@ export SCAN_BUS_CLOCK = pclk
 export PRE_CTS_TCL            = $(LAYOUT_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/genk_ae_func.sdc
+export FUNC_SDC_FILE          = $(FUNC_SDC)
 
 # Tree cells and skew bound (ps)
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
@@ -94,8 +96,13 @@ export CTS_MAX_SKEW           = 25
 # ps worse than the flow's estimates, hold at the fast corner most of all.
 # The pass-through inputs bind hold at FF, and sign-off reads them about
 # 6 ps below the flow, so hold aims at 12 ps to keep 5 ps in sign-off.
-export HOLD_SLACK_MARGIN      = 12
-export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      ?= 12
+export SETUP_SLACK_MARGIN     ?= 5
+
+# Threshold swap ahead of repair: with a margin set (ps), cells on the paths
+# that miss it after the tree and after global routing are swapped to SLVT,
+# which has the same footprints, before sizing. Unset here, so no swap.
+export SLVT_SWAP_MARGIN       ?=
 
 # ---------------------------------------------------------------------------
 # Routing

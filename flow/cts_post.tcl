@@ -165,6 +165,12 @@ source $::env(LAYOUT_DIR)/scan_restitch.tcl
 # Repair and legalisation
 # ---------------------------------------------------------------------------
 
+# With a swap margin set, failing paths get SLVT cells before any sizing.
+if {[info exists ::env(SLVT_SWAP_MARGIN)] && $::env(SLVT_SWAP_MARGIN) ne ""} {
+  source $::env(LAYOUT_DIR)/slvt_swap.tcl
+  slvt_swap cts
+}
+
 set before [llength [$block getInsts]]
 repair_timing_helper
 detailed_placement

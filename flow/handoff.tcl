@@ -11,11 +11,15 @@ set out_dir  $::env(HANDOFF_DIR)
 # Libraries of one corner
 # ---------------------------------------------------------------------------
 
-# One corner a session, so that no view takes another corner's delays
-foreach group {AO INVBUF OA SIMPLE} {
-  read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_2*.lib.gz]
+# One corner a session, so that no view takes another corner's delays. The
+# threshold flavours are those of the layout, LVT unless HANDOFF_VT names more.
+set flavours [expr {[info exists ::env(HANDOFF_VT)] ? $::env(HANDOFF_VT) : "LVT"}]
+foreach vt $flavours {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
 

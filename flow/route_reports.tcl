@@ -7,6 +7,13 @@ set block   [ord::get_db_block]
 
 estimate_parasitics -global_routing
 
+# With a swap margin set, paths that still miss after the flow's repair on
+# the global routes get SLVT cells; their footprints and wires stay.
+if {[info exists ::env(SLVT_SWAP_MARGIN)] && $::env(SLVT_SWAP_MARGIN) ne ""} {
+  source $::env(LAYOUT_DIR)/slvt_swap.tcl
+  slvt_swap grt
+}
+
 set report [open $reports/grt_timing.txt w]
 foreach corner [lmap scene [sta::scenes] { $scene name }] {
   puts $report [format "%-6s setup_wns_ps %7.1f  setup_tns_ps %9.1f  hold_wns_ps %7.1f  hold_tns_ps %9.1f" $corner \
