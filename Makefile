@@ -36,7 +36,7 @@ LAYOUT_VARS = SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route final handoff views signoff early equivalence flow-ci ci check-floorplan \
+.PHONY: all synth floorplan place cts route final handoff views signoff def-sums early equivalence flow-ci ci check-floorplan \
         versions clean FORCE
 all: final
 
@@ -233,19 +233,32 @@ include grade/grade.mk
 
 SIGNOFF_ARGS ?=
 
-# Release 1.0 and the release 1.1 ECO on its routed database, each signed
-# off with its own configuration. The project's own checks and the checks of
-# the hand-off views run even when the command fails, and any failure fails
-# the target. The views handed over are those of the ECO layout.
-signoff: final handoff eco-cases eco-final eco-handoff
+# Release 1.0, the release 1.1 ECO on its routed database and the 112G
+# grade (release 1.2), each signed off with its own configuration. The
+# routed DEFs of releases 1.0 and 1.1 are first compared with the sums of
+# the release 1.1 record. The project's own checks and the checks of the
+# hand-off views run even when a command fails, and any failure fails the
+# target.
+signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff
 	status=0; \
+	$(MAKE) --no-print-directory def-sums || status=1; \
 	signoff run signoff/genk_ae.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_V) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/genk_ae_saturated.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
+	signoff run signoff/genk_ae_112g.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-views || status=1; \
 	exit $$status
+
+# Releases 1.0 and 1.1 rebuild byte for byte: their routed DEFs against the
+# SHA-256 sums that the release 1.1 record gives
+def-sums: $(FINAL_DEF) $(ECO_FINAL_DEF)
+	python3 scripts/check_def_sums.py --record runs/release_1_1.rst \
+	  --file "release 1.0 routed DEF (base/6_final.def)" $(FINAL_DEF) \
+	  --file "ECO final DEF (eco/6_final.def)" $(ECO_FINAL_DEF)
 
 # The hand-off views against the RTL, the pin script and the final layout
 views: $(HANDOFF_DIR)/genk_ae.lef
