@@ -44,14 +44,49 @@ check eco_fn signoff_partial signoff run -j $threads signoff/genk_ae_saturated.t
 check model python3 -m pytest -q tests
 
 # ---------------------------------------------------------------------------
-# Flow through placement
+# Flow through placement: release 1.0, and beside it the 112G grade
 # ---------------------------------------------------------------------------
+
+# While the grade's sources are release 1.1's, its bench, mutants and
+# coverage are those above; the grade adds its design check, its flow
+# through placement with the floorplan and constraint checks, the proof of
+# its placed netlist against the release 1.1 sources, and its early check.
+# The grade's checks run in a second shell beside release 1.0's, each on
+# $threads threads, and report when both are done.
+grade_checks() {
+  passed=0
+  failed=0
+  failures=""
+  check grade_design signoff_partial signoff run -j $threads signoff/genk_ae_112g.toml --only lock,design \
+    --out build/ci/signoff_grade_design
+  check grade_flow make --no-print-directory grade-flow-ci THREADS=$threads
+  check grade_equiv make --no-print-directory grade-equivalence THREADS=$threads
+  check grade_early signoff_partial make --no-print-directory grade-early THREADS=$threads SIGNOFF_CORES=$threads
+  echo "$passed $failed$failures" > build/ci/grade.count
+}
+rm -f build/ci/grade.count
+grade_checks > build/ci/grade.out 2>&1 &
+grade_pid=$!
 
 check flow make flow-ci THREADS=$threads
 check equivalence make equivalence THREADS=$threads
 
 check early signoff_partial make --no-print-directory early THREADS=$threads SIGNOFF_CORES=$threads
 check own make --no-print-directory -f scripts/checks.mk own-checks THREADS=$threads
+
+# The grade's shell counts its own checks
+wait $grade_pid
+cat build/ci/grade.out
+if [ -s build/ci/grade.count ]; then
+  read -r grade_passed grade_failed grade_failures < build/ci/grade.count
+  passed=$((passed + grade_passed))
+  failed=$((failed + grade_failed))
+  failures="$failures ${grade_failures:-}"
+else
+  failed=$((failed + 1))
+  failures="$failures grade_checks"
+  echo "grade_checks FAIL  (no count from the grade's shell)"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
