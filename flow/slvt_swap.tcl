@@ -7,7 +7,9 @@
 # twins, so a swap moves no cell and no wire. The layout's settings bar SLVT
 # from every other repair; the bar is lifted for this one step, in which the
 # repair may only change a cell's threshold flavour, and set again after it.
-# Writes slvt_swap_STAGE.txt to the reports folder.
+# Writes slvt_swap_STAGE.txt to the reports folder, and the worst setup
+# paths before and after the swap as slvt_swap_STAGE_before.rpt and
+# slvt_swap_STAGE_after.rpt.
 
 proc slvt_count {} {
   set count 0
@@ -31,6 +33,8 @@ proc slvt_swap {stage} {
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
   }
   set before [slvt_count]
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > $::env(REPORTS_DIR)/slvt_swap_${stage}_before.rpt
 
   unset_dont_use $slvt
   repair_timing -setup -sequence vt_swap -setup_margin $margin
@@ -41,6 +45,8 @@ proc slvt_swap {stage} {
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
   }
   set after [slvt_count]
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > $::env(REPORTS_DIR)/slvt_swap_${stage}_after.rpt
   puts $report "slvt_cells_before $before"
   puts $report "slvt_cells_after  $after"
   puts $report "instances [llength [[ord::get_db_block] getInsts]]"
