@@ -31,7 +31,7 @@ GRADE_VARS = BUILD_DIR=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL)" \
 grade_make = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 .PHONY: grade-synth grade-place grade-cts grade-grt grade-final grade-flow-ci grade-equivalence grade-early \
-        grade-handoff grade-views grade-own-checks grade-slvt-cells
+        grade-handoff grade-views grade-own-checks grade-slvt-cells grade-leakage
 
 grade-synth: $(ECO_SRC)/applied
 	$(grade_make) synth
@@ -68,6 +68,7 @@ grade-handoff: $(ECO_SRC)/applied
 
 grade-views: grade-handoff $(HANDOFF_DIR)/genk_ae.lef
 	python3 scripts/check_views.py --handoff $(GRADE_HANDOFF) --rtl $(ECO_SRC)/rtl/genk_ae.sv --pins flow/pins.tcl \
+	  --sdc-stem genk_ae_112g \
 	  --def $(GRADE_FINAL_DEF) --same-lef $(HANDOFF_DIR)/genk_ae.lef
 
 # ---------------------------------------------------------------------------
@@ -94,3 +95,18 @@ doc/grade.png: $(GRADE_BUILD)/slvt_cells.txt flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(GRADE_FINAL_DEF) --sites $(GRADE_PNR)/slice_sites.tsv \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --mark $< \
 	  --title "genk_ae release 1.2 (112G grade, 857 ps): SLVT cells marked" $@
+
+# ---------------------------------------------------------------------------
+# Leakage at TT by threshold flavour, the grade beside release 1.1
+# ---------------------------------------------------------------------------
+
+grade-leakage: $(GRADE_REPORTS)/leakage_TT.txt $(ECO_REPORTS)/leakage_TT.txt
+	cat $^
+
+$(GRADE_REPORTS)/leakage_TT.txt: $(GRADE_FINAL_DEF) flow/leakage.tcl
+	LEAKAGE_VT='LVT SLVT' LEAKAGE_DB=$(abspath $(GRADE_RESULTS))/6_final.odb LEAKAGE_REPORT=$(abspath $@) \
+	  $(call layout_script,flow/leakage.tcl,$(GRADE_REPORTS)/leakage.log) || { tail -5 $(GRADE_REPORTS)/leakage.log; exit 1; }
+
+$(ECO_REPORTS)/leakage_TT.txt: $(ECO_FINAL_DEF) flow/leakage.tcl
+	LEAKAGE_DB=$(abspath $(ECO_RESULTS))/6_final.odb LEAKAGE_REPORT=$(abspath $@) \
+	  $(call layout_script,flow/leakage.tcl,$(ECO_REPORTS)/leakage.log) || { tail -5 $(ECO_REPORTS)/leakage.log; exit 1; }

@@ -808,14 +808,20 @@ def read_sdc(path, bits):
             return variables[word[1:]]
         raise ReadError("%s: target %s not understood" % (path, word))
 
+    numbers = {}
     for line in lines:
         words = tcl_words(line)
         if not words:
             continue
+        # A variable that holds a number, such as the core period, stands
+        # for that number wherever it is read
+        words = [numbers.get(word[1:], word) if word.startswith("$") else word for word in words]
         command = words[0]
         if command in SDC_IGNORED:
             continue
-        if command == "set" and len(words) == 3:
+        if command == "set" and len(words) == 3 and re.fullmatch(r"-?\d+(\.\d*)?", words[2]):
+            numbers[words[1]] = words[2]
+        elif command == "set" and len(words) == 3:
             found = re.fullmatch(r"\[at_mean_arrival (\w+)\]", words[2])
             variables[words[1]] = ("clock", found.group(1)) if found else targets(words[2])
         elif command == "create_clock":
@@ -1406,10 +1412,12 @@ def main():
     parser.add_argument("--supply-layer", default="M9")
     parser.add_argument("--srams", type=int, default=9, help="SRAM macros in the block")
     parser.add_argument("--same-lef", help="LEF of an earlier release whose size and pins must stay")
+    parser.add_argument("--sdc-stem", help="name of the mode SDC files before _MODE.sdc (default: the top's)")
     args = parser.parse_args()
 
     report = Report()
     top = args.top
+    stem = args.sdc_stem or top
     handoff = args.handoff
     def_path = args.def_path or os.path.join(handoff, "..", "results", "asap7", top, "base", "6_final.def")
     results = os.path.dirname(def_path)
@@ -1426,7 +1434,7 @@ def main():
     report.section("Files in %s" % handoff)
     names = ["%s.gds" % top, "%s.lef" % top] + ["%s_%s.lib" % (top, c) for c in CORNERS] + \
         ["%s_%s.arrival" % (top, c) for c in CORNERS] + \
-        ["%s.v" % top] + ["%s_%s.sdc" % (top, m) for m in modes]
+        ["%s.v" % top] + ["%s_%s.sdc" % (stem, m) for m in modes]
     for name in names:
         path = os.path.join(handoff, name)
         report.expect(os.path.isfile(path) and os.path.getsize(path) > 0, "%-22s %s" % (
@@ -1472,7 +1480,7 @@ def main():
         guarded(compare_lef, report, lef_path, args.same_lef, top)
 
     # Constraints of the timing views
-    sdc_path = os.path.join(handoff, "%s_func.sdc" % top)
+    sdc_path = os.path.join(handoff, "%s_func.sdc" % stem)
     sdc = guarded(read_sdc, sdc_path, port_bits(ports)) if ports and os.path.isfile(sdc_path) else None
 
     # Netlist
@@ -1544,7 +1552,7 @@ def main():
     # SDC
     report.section("Constraints")
     for mode in modes:
-        name = "%s_%s.sdc" % (top, mode)
+        name = "%s_%s.sdc" % (stem, mode)
         here, there = os.path.join(handoff, name), os.path.join(args.constraints, name)
         if not (os.path.isfile(here) and os.path.isfile(there)):
             report.miss("%s mode: %s and %s present" % (mode, here, there))
