@@ -84,11 +84,13 @@ grade-own-checks: grade-final
 # Picture of the grade's layout with its SLVT cells marked
 # ---------------------------------------------------------------------------
 
+# The logic cells in SLVT, as the SLVT share check counts them; fill and
+# decap cells of either flavour are left out.
 grade-slvt-cells: $(GRADE_BUILD)/slvt_cells.txt
 
 $(GRADE_BUILD)/slvt_cells.txt: $(GRADE_FINAL_DEF)
 	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
-	  on && $$1 == "-" && $$3 ~ /_ASAP7_75t_SL$$/ { print $$2 }' $< > $@
+	  on && $$1 == "-" && $$3 ~ /_ASAP7_75t_SL$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ { print $$2 }' $< > $@
 	wc -l < $@
 
 doc/grade.png: $(GRADE_BUILD)/slvt_cells.txt flow/floorplan_picture.py
