@@ -15,6 +15,22 @@ genk_ae,setup_slack_ns,0.042522
 genk_ae,synth_cells,35488
 genk_ae,timed_endpoints,37804
 genk_ae,wire_length_um,412970
+genk_ae_112g,bench_analysis_cycles,1024
+genk_ae_112g,bench_latency_cycles,777
+genk_ae_112g,bench_round_cycles,8192
+genk_ae_112g,cell_area_um2,7020.36
+genk_ae_112g,core_area_um2,25340.9
+genk_ae_112g,die_area_um2,26074.9
+genk_ae_112g,excepted_endpoints,344
+genk_ae_112g,exceptions,14
+genk_ae_112g,hold_slack_ns,0.008159
+genk_ae_112g,max_delays_ns,0.857
+genk_ae_112g,period_ns,0.857
+genk_ae_112g,power_mw,66.1612
+genk_ae_112g,setup_slack_ns,0.034523
+genk_ae_112g,synth_cells,35918
+genk_ae_112g,timed_endpoints,37840
+genk_ae_112g,wire_length_um,415929
 genk_ae_saturated,bench_analysis_cycles,1024
 genk_ae_saturated,bench_latency_cycles,777
 genk_ae_saturated,bench_round_cycles,8192
