@@ -143,9 +143,12 @@ route: $(ROUTE_ODB)
 $(PNR_DIR)/grt.sha: $(CTS_ODB) FORCE
 	$(call content_stamp,$(GRT_INPUTS),)
 
+# The routing stage's files go with those of global routing, and so does its
+# stamp, so that routing runs again even where the new global routes equal
+# the old ones.
 $(GRT_ODB): $(PNR_DIR)/grt.sha
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(LOGS)/5_* $(REPORTS)/5_* $(REPORTS)/grt_* \
-	  $(REPORTS)/congestion*.rpt
+	  $(REPORTS)/congestion*.rpt $(PNR_DIR)/route.sha
 	$(call layout,$(PNR_DIR),do-5_1_grt,$(ROUTE_THREADS))
 
 $(PNR_DIR)/route.sha: $(GRT_ODB) FORCE
