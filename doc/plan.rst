@@ -678,3 +678,178 @@ registers in the correlator columns, the error generator, the metric and the
 timing correlator, which rest on 64 random runs of 20,000 cycles, and one
 mutant (an SRAM bank's enable held at 1) was set aside by sign-off's rule
 without a proof and redrawn. Every register of the change was proved.
+
+13. Release 1.2: the 112G speed grade
+=====================================
+
+Release 1.2 is the same block for 112 Gb/s lanes (56 GBd PAM4). The core
+clock is the symbol rate over 48, 1.1667 GHz, a period of 857 ps, 46 ps
+less than that of release 1.1. The function is release 1.1's, bit for bit
+and cycle for cycle: the grade is built from the release 1.1 copy (the
+release 1.0 RTL with the release 1.1 patch) and runs the release 1.1 bench.
+It is laid out anew, not by ECO, in the outline, pins, macro places, grid and
+layers of release 1.0, so that its LEF is equal to release 1.0's in size and
+pins and the block drops into the same slot of the octal macro. Releases
+1.0 and 1.1 are built as before and still sign off.
+
+13.1 Targets
+------------
+
+The targets of section 1 hold, with these changes (signoff/
+genk_ae_112g.limits.toml):
+
+- ``clk`` is 0.857 ns in the functional mode, with the same uncertainty
+  (27 ps setup, 8 ps hold), closed at SS, TT and FF with 5% OCV and 10% on
+  the SRAMs.
+- The port budgets are those of section 7.2, unchanged, because they are
+  flight times from the lane and transmit logic that a faster clock does not
+  shorten: capture 361 ps, tap 407 ps, pass-through 452 ps each way, APB
+  2.25 ns on ``pclk``, and 2.0 ns in scan shift at 200 MHz. Each
+  pass-through segment keeps 857 - 452 - 27 = 378 ps, about 255 ps of it
+  for wire and buffers, and ``tap_ready`` to the flags about 830 ps
+  from the mean clock arrival.
+- Every one-period bound (the crossings and the raw resets) is 0.857 ns in
+  both modes.
+- The static drop is judged with the macros at the same energy a cycle:
+  3.162 mW a wide bank and 1.054 mW a narrow one.
+
+13.2 Differences from release 1.1
+---------------------------------
+
+Each difference of the grade from release 1.1 is listed below. Everything
+not listed is release 1.1's, or release 1.0's where release 1.1 changed
+nothing.
+
+==  ====================  =====================================================
+#   Item                  The grade
+==  ====================  =====================================================
+1   Design file           grade/design.json: the release 1.1 sources and
+                          bench, ``clk`` at 0.857 ns, so that the bench's
+                          workload, the power and the static drop run at the
+                          grade's clock
+2   Constraints           constraints/genk_ae_112g_func.sdc and
+                          constraints/genk_ae_112g_shift.sdc: release 1.0's
+                          with the variable ``core_period`` (857), from which
+                          the ``clk`` period and the three one-period bounds
+                          of each mode are written; budgets unchanged
+3   Synthesis             the release 1.0 script on the release 1.1 copy at
+                          the grade's constraints, LVT only
+4   Build folder          build/grade, run by grade/grade.mk with the
+                          Makefile's own stages
+5   Layout settings       grade/config.mk: the grade's constraints; SLVT
+                          loaded beside LVT; the SLVT swap at a margin of
+                          10 ps. The grade's make include bars SLVT from every
+                          repair but the swap. Everything else is
+                          flow/config.mk, read after these
+6   Floorplan             the same outline, pin, macro, grid and scan swap
+                          scripts on the grade's netlist
+7   Slice placement       regenerated from the grade's netlist by the same
+                          script: 2,698 registers, 31 columns, stages at x
+                          117.3 and 177.0 um
+8   Threshold swap        after the tree, before the first sizing, cells on
+                          paths with less than 10 ps of setup slack at SS
+                          are swapped to SLVT, which has the same footprints,
+                          and again on the global routes after the flow's
+                          repair (flow/slvt_swap.tcl)
+9   Hold plan             derived again on the grade's tree by the same
+                          scripts: scan order by clock leaf and the SRAM clock
+                          aim 70 ps before the earliest driving register at
+                          SS (section 13.4)
+10  Sign-off              signoff/genk_ae_112g.toml with the grade's limits,
+                          files and modes, the faults of release 1.1 that
+                          apply to the grade's layout, and release 1.0's own
+                          check faults on SLVT share and slice distance
+11  Hand-off views        build/grade/genk_ae/handoff: Liberty at 857 ps
+                          with LVT and SLVT read, the grade's SDC files, the
+                          LEF checked equal to release 1.0's
+12  Leakage               reported at TT by flavour (make grade-leakage)
+==  ====================  =====================================================
+
+The shared scripts read each grade setting as a variable whose default is
+release 1.0's value: the constraints file (``FUNC_SDC``), the repair margins,
+the swap margin (unset, no swap), the layout settings file and extra barred
+cells of the tool layer, and the threshold flavours of the timing views.
+``make signoff`` compares the routed DEFs of releases 1.0 and 1.1 with the
+SHA-256 sums of the release 1.1 record (``make def-sums``).
+
+13.3 Closure
+------------
+
+Synthesis at 857 ps gave 35,927 cells and 12,962 um2 by its own report
+(release 1.1's copy at 903 ps: 35,601 and 12,927 um2; sign-off counts
+35,918 and 35,592), with the latest path in the correlator
+columns and 2 ps to spare by its own layout estimate. The floorplan's
+utilization is 54.3%, in the band of 54% with 1% either way. Run
+grade_first (runs/grade_first.rst) closed the grade at its first layout;
+its figures are the flow's own up to global routing and sign-off's after.
+
+=======================  =========  ==========  ===========================
+Stage                    WNS, SS    TNS, SS     Worst paths
+=======================  =========  ==========  ===========================
+Placement                +18.5 ps   0           correlator groups to columns
+After the tree           -113.7 ps  -3,672 ps   a port into a correlator
+                                                group, the error generator's
+                                                and columns' scan outputs,
+                                                column sums
+After the SLVT swap      -67.4 ps   -294 ps     the same ports, group to
+                                                column
+After sizing             +21.6 ps   0           group to column
+Global route, swapped    +24.1 ps   0           correlator to column,
+                                                reader to capture
+Sign-off, routed         +34.5 ps   0           error generator to metric
+                                                and timing correlator
+=======================  =========  ==========  ===========================
+
+The swap after the tree put 3,556 cells on SLVT. The sizing that followed,
+with SLVT barred, took 1,885 of them back to LVT cells, so 1,671 remained
+after the tree; the flow's repair on the global routes took 661 more, and
+the swap there, which changed the flavour of 173 cells, left 939 SLVT cells
+in the routed block, 2.2% of its 42,336 logic cells, under the planned 10%.
+doc/grade.png shows them: most sit in the correlator columns' sum logic
+and in the error generator.
+
+13.4 Hold plan of the grade
+---------------------------
+
+The hold plan of release 1.0 was derived again on the grade's own tree. The
+scan chains were ordered by clock leaf after the tree: 8,300 links stay on
+one leaf and 461 cross leaves (release 1.0: 8,295 and 457), and 51 links
+had less than 12 ps of hold before repair (release 1.0: 37). Each SRAM
+clock hangs on its own buffer from the tree net that brings it closest to
+70 ps before the earliest register that drives the macro, at SS. The macros'
+clocks come 37 to 87 ps ahead of the register mean at SS and 24 to 55 ps at
+FF (release 1.0: 52 to 94 and 30 to 59). Hold repair added 1,156 cells after
+the tree and 1,455 on the global routes (release 1.0: 1,020 and 1,168). In
+sign-off the worst hold at FF is +8.2 ps, on a pass-through input, and the
+next is +9.9 ps, into a sample bank's inputs.
+
+13.5 Release figures
+--------------------
+
+The grade's figures (run grade_record, whose record is in runs/signoff.csv)
+are given beside release 1.1's in the following table.
+
+=================================  ======================  ======================
+Figure                             Release 1.1             Release 1.2 (grade)
+=================================  ======================  ======================
+Core clock                         903 ps (1.107 GHz)      857 ps (1.1667 GHz)
+Synthesized cells                  35,592                  35,918
+Placed cells without taps          40,892                  42,336
+SLVT cells                         0                       939 (2.2%)
+Utilization at the floorplan       54.1%                   54.3%
+Setup slack, func, SS              +42.6 ps                +34.5 ps
+Setup slack, func, TT and FF       +178.5 and +250.7 ps    +162.1 and +222.6 ps
+Hold slack, FF                     +8.4 ps                 +8.2 ps
+Setup slack, shift, SS             +573.5 ps               +537.7 ps
+Static drop, VDD and VSS           1.47% and 1.49%         1.54% and 1.57%
+Power at TT, workload              63.1 mW                 66.2 mW
+Leakage at TT, logic cells         53.1 uW                 58.5 uW (SLVT 6.3)
+Burst analysis                     1,024 cycles            1,024 cycles
+Round over eight lanes             8,192 cycles            8,192 cycles
+Capture to last tap                777 cycles              777 cycles
+=================================  ======================  ======================
+
+The power leaves out glitch power, as in releases 1.0 and 1.1. Of the
+27,547 compare points of the final netlist against the RTL, 447 rest on 64
+random runs of 20,000 cycles, in the same four arithmetic units as before
+(778 in release 1.1); the others were proved.
