@@ -174,3 +174,43 @@ configuration, signoff/genk_ae_saturated.toml.
      - moderate
      - A flop on the update unit's write clock keeps the clamp of the waiting word, and the bit is set when the tap port takes that word
      - Run ``saturated``, back-to-back window trials; the RTL with the set at the store write fails it
+
+The plan of the 112G speed grade (plan, section 13) and its limits were
+reviewed before any work on it. The findings are listed in the following
+table. Sign-off items are those of the grade's configuration,
+signoff/genk_ae_112g.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets scaled with the period (capture 343, tap 386, pass-through 429 ps) ease the specification: data from the lane still arrives 361 ps after the clock, so the grade's port registers could miss by 18 to 23 ps at SS while sign-off passes
+     - serious
+     - The budgets are the specification's figures, unchanged, in the grade's limits and SDC: capture 361, tap 407, pass-through 452 ps, APB 2.25 ns; the pass-through segments are planned at about 255 ps
+     - Sign-off's sdc (port budgets) and slack checks of the grade at SS, +34.5 ps (run grade_record); the views check of the grade's Liberty at SS, where ``tap_ready`` needs 745.6 of 830 ps
+   * - G2
+     - The shift SDC bounds crossings and raw resets at 903 ps, above the grade's one period, and the design file times the workload, power and static drop at 903 ps against an SDC of 857 ps
+     - serious
+     - The grade has its own design file with ``clk`` at 0.857 ns and its own SDC for each mode, with the period and every one-period bound written from one variable
+     - Sign-off's sdc, constrained, exceptions and crossings checks of the grade in both modes (longest bound 0.857 ns), and its power and IR checks at 857 ps (run grade_record)
+   * - G3
+     - Release 1.0 fills its band of utilization (54.1% of 54% with 1% either way); a synthesis that closes 857 ps with SLVT and upsizing grows more than the 3.6% of cell area left
+     - serious
+     - The grade is synthesized with LVT only, and timing is closed after placement by swapping the cells of failing paths to SLVT, which has the same footprints, and only then by sizing
+     - The project's utilization check on the grade's floorplan (54.3%) and its SLVT share check after routing (2.2%), run grade_first
+   * - G4
+     - The release 1.1 ECO starts from the rebuilt release 1.0 database, so a grade change to a shared script (threshold flavours, the hook after the tree, the scan order) moves that start and breaks the ECO
+     - serious
+     - Every grade setting in a shared script is a variable whose default is release 1.0's value, and ``make signoff`` compares the routed DEFs of releases 1.0 and 1.1 with the SHA-256 sums of the release 1.1 record
+     - ``make def-sums`` in the release run, and both configurations' sign-off under the release bars (run release_1_2)
+   * - G5
+     - CI of release 1.1 took up to 17 minutes; the bench, mutants and coverage again on the grade, and its flow, proof and early check, would take it past 20
+     - minor
+     - While the grade's sources are release 1.1's, the bench, mutants and coverage run once, on release 1.1's configuration; the grade's design check, flow through placement, proof and early check run beside release 1.0's flow
+     - The CI run's time from a fresh clone in a bare environment (runs/ci_grade.rst)
