@@ -36,6 +36,9 @@ hold_by_leaf, run 9 (g)    GDS         +45.4    0        +6.9     0.099 / 15   0
 hold_by_leaf               GDS         +42.5    0        +8.5     0.099 / 10   0 (e)  14,425    40,812
 release_1_0                GDS         +42.5    0        +8.5     0.099 / 10   0 (e)  14,425    40,812
 eco_saturated (h)          ECO, GDS    +42.6    0        +8.4     n/a          0 (e)  14,434    40,892
+grade_first (i)            placement   +18.5    0        n/a      0.100 / 4    n/a    n/a       n/a
+grade_first (i)            GDS         +34.5    0        +8.2     0.100 / 2    0 (e)  14,505    42,336
+grade_record (i)           GDS         +34.5    0        +8.2     0.100 / 2    0 (e)  14,505    42,336
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -54,6 +57,11 @@ eco_saturated (h)          ECO, GDS    +42.6    0        +8.4     n/a          0
     the closure layout below replaces it.
 (h) Release 1.1: the saturation-flag ECO on the routed layout of
     release_1_0, signed off with its own configuration.
+(i) Release 1.2, the 112G grade: release 1.1's sources laid out anew at
+    857 ps (the WNS and hold columns are at that period), signed off with
+    its own configuration; grade_record is the sign-off of the same layout
+    that wrote its record. The placement row's overflow after the slash is
+    that of the global routes of the placed block.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -100,3 +108,6 @@ block's are sign-off's on extracted parasitics.
   checkout of commit f787b24, which built release 1.0 and the ECO and signed
   off both, with each check's figure, what sign-off left unproved, the views
   checks and the earlier attempts.
+- ``grade_first.rst``: the 112G grade's first layout at 857 ps, its flow
+  figures by stage, the paths before and after each SLVT swap, its sign-off
+  and record (run grade_record), own checks, views and leakage.
