@@ -249,3 +249,38 @@ the nine SRAMs as black boxes.
   (runs/drc_draws.rst). The other windows are unchecked.
 - Current density is not judged, since the kit gives no limit.
 - The chip-level check of the block's drop with the chip grid is open.
+
+11. Release 1.2, the 112G grade
+===============================
+
+The grade is the same block for 112 Gb/s lanes, with ``clk`` at 857 ps
+(plan, section 13). Its LEF has the size and pins of release 1.0's, shape
+for shape, and its ports, macros, supply pins, grid and crossings are
+release 1.1's, so a chip floorplan made for release 1.0 takes it unchanged.
+What the chip must change for it is its clock (857 ps on ``clk``, the
+bounds on crossings and raw resets at 857 ps) and its timing views. Figures
+come from run grade_first (runs/grade_first.rst).
+
+``make grade-handoff`` writes its views into build/grade/genk_ae/handoff/,
+with the files of section 2 but for the constraints, which are
+genk_ae_112g_func.sdc and genk_ae_112g_shift.sdc. The timing models are
+written at 857 ps with LVT and SLVT read, since 939 of the grade's cells
+are SLVT. The scan chains are stitched anew, so their order and lengths
+come from the grade's routed netlist. The static drop was judged with the
+macros at 3.162 mW a wide bank and 1.054 mW a narrow one.
+
+The grade's mean clock arrivals are given in the following table.
+
+=====  ========  ========  ========
+Clock  SS (ps)   TT (ps)   FF (ps)
+=====  ========  ========  ========
+clk    212.4     159.3     129.6
+pclk   108.8     81.6      66.1
+=====  ========  ========  ========
+
+With these arrivals the models meet every budget in the grade's check of
+the views, against 830 ps on ``clk`` (857 less 27 ps of uncertainty). The
+tightest input setup at SS is ``tap_ready`` on the 407 ps budget (745.6 of
+830 ps), then the pass-through and scan inputs on the 452 ps budget (722.1);
+the tightest input hold at FF is ``pt_in_data[83]`` (110.9 ps of hold
+against 121.6 ps, the arrival less the 8 ps uncertainty).
