@@ -108,6 +108,8 @@ block's are sign-off's on extracted parasitics.
   checkout of commit f787b24, which built release 1.0 and the ECO and signed
   off both, with each check's figure, what sign-off left unproved, the views
   checks and the earlier attempts.
+- ``ci_grade.rst``: CI with the grade's checks beside release 1.0's flow,
+  from a fresh clone in a bare environment.
 - ``grade_first.rst``: the 112G grade's first layout at 857 ps, its flow
   figures by stage, the paths before and after each SLVT swap, its sign-off
   and record (run grade_record), own checks, views and leakage.
