@@ -39,6 +39,7 @@ eco_saturated (h)          ECO, GDS    +42.6    0        +8.4     n/a          0
 grade_first (i)            placement   +18.5    0        n/a      0.100 / 4    n/a    n/a       n/a
 grade_first (i)            GDS         +34.5    0        +8.2     0.100 / 2    0 (e)  14,505    42,336
 grade_record (i)           GDS         +34.5    0        +8.2     0.100 / 2    0 (e)  14,505    42,336
+release_1_2 (i)            GDS         +34.5    0        +8.2     0.100 / 2    0 (e)  14,505    42,336
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -60,8 +61,9 @@ grade_record (i)           GDS         +34.5    0        +8.2     0.100 / 2    0
 (i) Release 1.2, the 112G grade: release 1.1's sources laid out anew at
     857 ps (the WNS and hold columns are at that period), signed off with
     its own configuration; grade_record is the sign-off of the same layout
-    that wrote its record. The placement row's overflow after the slash is
-    that of the global routes of the placed block.
+    that wrote its record, and release_1_2 the clean-checkout release run
+    that repeated it. The placement row's overflow after the slash is that
+    of the global routes of the placed block.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -108,6 +110,10 @@ block's are sign-off's on extracted parasitics.
   checkout of commit f787b24, which built release 1.0 and the ECO and signed
   off both, with each check's figure, what sign-off left unproved, the views
   checks and the earlier attempts.
+- ``release_1_2.rst``: ``make signoff`` under the release bars from a clean
+  checkout of commit aeab3b3, which built releases 1.0 and 1.1 and the grade,
+  compared the 1.0 and 1.1 DEFs with the release 1.1 record and signed off
+  all three, with the checks of this release seen to fail.
 - ``ci_grade.rst``: CI with the grade's checks beside release 1.0's flow,
   from a fresh clone in a bare environment.
 - ``grade_first.rst``: the 112G grade's first layout at 857 ps, its flow
