@@ -97,7 +97,7 @@ block's are sign-off's on extracted parasitics.
   ordered by clock leaf, the delay cells freed and the SRAM clocks aimed
   from their own drivers; the closure layout and its sign-off run.
 - ``drc_draws.rst``: further draws of the layout deck's windows on the
-  closure layout.
+  closure layout and on the grade's layout.
 - ``ci_bare.rst``: CI from a fresh clone in a bare environment, with the
   packages that it installs.
 - ``release_1_0.rst``: ``make signoff`` under the release bars from a clean

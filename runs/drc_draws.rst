@@ -48,3 +48,30 @@ V2.M3.AUX.2 (8,190), V4.M5.AUX.2 (6,217), M1.S.2 (3,618), LIG.S.4-5 (3,111),
 V7.M8.AUX.2 (2,206), M4.S.5 (1,745), M5.W.2 (1,249), M5.S.5 (400), V0.S.1
 (63), LIG.LISD.S.7 (52), M4.S.3 (19) and M4.S.4 (13). The other draws broke
 the same rules.
+
+3. The 112G grade
+=================
+
+On the grade's layout (runs grade_first and release_1_2, one routed DEF),
+the release run took the default draw, and four further draws ran with
+three threads each::
+
+   signoff run signoff/genk_ae_112g.toml --only drc --seed N -j 3 --out build/signoff/grade_drc_seedN
+
+Each draw passed, with no marker beyond the classes that stock blocks break
+too, as listed in the following table (windows counted with
+scripts/drc_windows.py as above).
+
+==================  =======  ===========  =======================  ============
+Draw                Windows  New windows  Stock markers (classes)  Other markers
+==================  =======  ===========  =======================  ============
+Default (seed 0)    56       56           42,270 (14)              0
+Seed 2              56       31           44,012 (14)              0
+Seed 3              56       28           42,436 (13)              0
+Seed 4              56       17           39,199 (14)              0
+Seed 5              56       14           42,735 (14)              0
+All five            146      146          n/a                      0
+==================  =======  ===========  =======================  ============
+
+The five draws saw 146 of the grade's 276 windows (53%). The other 130
+windows are unchecked.
