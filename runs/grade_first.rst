@@ -26,8 +26,9 @@ Routing was not redone then, because its stamp had not changed, and a later
 the routing stamp, routed again to the same DEF.
 
 Run grade_record is a whole sign-off of that same layout with
-``--record`` at commit 4835e23, which wrote the grade's rows of
-runs/signoff.csv. Its figures equal grade_first's.
+``--record``, with the sign-off configuration, constraints and design file
+of commit a6b29e9 (unchanged since), which wrote the grade's rows of
+runs/signoff.csv (commit f58c53b). Its figures equal grade_first's.
 
 2. Flow figures by stage
 ========================
