@@ -97,8 +97,10 @@ $(SLICE_TCL): $(FLOORPLAN_DEF) flow/slice_place.py
 
 place: $(PLACED_DEF)
 
+# A build adds the files that only its own placement reads, such as the
+# script of its spare groups, in PLACE_INPUTS_MORE; none by default.
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(SLICE_TCL) $(LAYOUT_CONFIGS) flow/scan_stitch.tcl flow/scan_clock.tcl \
-               flow/place_reports.tcl flow/congestion.tcl flow/picture.tcl tools/tools.mk
+               flow/place_reports.tcl flow/congestion.tcl flow/picture.tcl tools/tools.mk $(PLACE_INPUTS_MORE)
 
 $(PNR_DIR)/place.sha: $(RESULTS)/2_floorplan.odb $(SLICE_TCL) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_DENSITY))

@@ -77,6 +77,11 @@ export POST_GLOBAL_PLACE_TCL        = $(LAYOUT_DIR)/scan_stitch.tcl
 export SCAN_CHAINS    = 16
 export SCAN_BUS_CLOCK = pclk
 
+# Spare cells: a build that has them names the script that creates their
+# groups. It runs after global placement, ahead of the stitching above, so
+# that the spare flops join the chains. Unset here, so no spares.
+export SPARE_GROUPS_TCL ?=
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------

@@ -16,6 +16,12 @@ set bus_clock_port $::env(SCAN_BUS_CLOCK)
 
 source $::env(LAYOUT_DIR)/scan_clock.tcl
 
+# A build with spare cells creates their groups first, so that the spare
+# flops are among the scan flops collected below.
+if {[info exists ::env(SPARE_GROUPS_TCL)] && $::env(SPARE_GROUPS_TCL) ne ""} {
+  source $::env(SPARE_GROUPS_TCL)
+}
+
 # A buffer between a scan port and the chain, next to the port, as every
 # other port has one from the flow's port buffering.
 proc buffer_port {block name} {
