@@ -233,6 +233,7 @@ $(HANDOFF_DIR)/genk_ae.lef: $(FINAL_GDS) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIF
 
 include eco/eco.mk
 include grade/grade.mk
+include spare/spare.mk
 
 -include scripts/checks.mk
 
@@ -281,13 +282,19 @@ SIGNOFF_CONFIG ?= signoff/genk_ae.toml
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --early $(PLACED_DEF)
 
+# A build with spare cells names the group report of its insertion step in
+# SPARE_GROUPS: the floorplan's utilization then counts the spares from the
+# placed layout, and CI checks the groups on it. None by default.
+SPARE_GROUPS ?=
+
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
-	  --config flow/config.mk --sites $(SLICE_SITES)
+	  --config flow/config.mk --sites $(SLICE_SITES) $(if $(SPARE_GROUPS),--spares $(PLACED_DEF))
 
 flow-ci: $(PLACED_DEF) check-floorplan
 	python3 scripts/check_floorplan.py --ci-report $(REPORTS)/ci_checks.txt \
 	  --unmatched "$$($(call unmatched_constraints,$(SYNTH_DIR)/synth.log $(LOGS)/*.log))"
+	$(if $(SPARE_GROUPS),python3 scripts/check_spares.py --def $(PLACED_DEF) --groups $(SPARE_GROUPS) --sites $(SLICE_SITES))
 
 # The placed netlist loses its scan outputs, as the reference does, and
 # scan_en is held low in the job.

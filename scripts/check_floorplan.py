@@ -149,16 +149,39 @@ class Checks:
         (self.passes if condition else self.misses).append(text)
 
 
-def check_floorplan(checks, design, sizes):
+SPARE_PREFIX = "spare_"
+
+
+def spare_area(design, sizes):
+    """Area and count of the spare cells, which a layout gains only after
+    global placement, so that the floorplan DEF never shows them."""
+    area, count = 0.0, 0
+    for name, (master, _) in design.components.items():
+        if plain(name).startswith(SPARE_PREFIX):
+            area += sizes[master][0] * sizes[master][1]
+            count += 1
+    return area, count
+
+
+def check_floorplan(checks, design, sizes, spares=None):
+    """Utilization at the floorplan; with spares (a placed or routed DEF),
+    their area is added to the floorplan's cells."""
     x0, y0, x1, y1 = core_box(design)
     cells = 0.0
     for master, location in design.components.values():
         if master.startswith("TAPCELL") or master not in sizes:
             continue
         cells += sizes[master][0] * sizes[master][1]
+    added = ""
+    if spares is not None:
+        area, count = spare_area(spares, sizes)
+        checks.expect(count > 0, "spare cells in the placed layout: %d (%.1f um2)" % (count, area))
+        cells += area
+        added = ", spares' %.1f um2 included" % area
     utilization = cells / ((x1 - x0) * (y1 - y0))
     checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  "utilization at the floorplan %.1f%% (target %.0f%%)" % (100 * utilization, 100 * UTILIZATION))
+                  "utilization at the floorplan %.2f%% (target %.0f%% +/- %.0f%%%s)"
+                  % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE, added))
     width, height = x1 - x0, y1 - y0
     checks.expect(abs(width / height - 2.0) < 0.01, "core %.2f x %.2f um, ratio %.3f" % (width, height, width / height))
 
@@ -277,8 +300,10 @@ def check_vt(checks, design):
     checks.expect(share <= SLVT_SHARE_MOST, "SLVT share %.1f%% of %d cells (at most 28%%)" % (100 * share, len(logic)))
 
 
-def check_scan(checks, design):
-    flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
+def trace_chains(design):
+    """Each scan chain's flops from scan_in to scan_out, through repair
+    buffers and delay cells; returns the orders by chain and the chains
+    that break or end wrongly."""
     drives = {}
     loads = defaultdict(list)
     for net, pins in design.nets.items():
@@ -315,8 +340,7 @@ def check_scan(checks, design):
             reaches_port(drives.get((inst, "Y")), port, depth + 1)
             for inst, pin, master in loads.get(net, []) if pin == "A" and master.startswith(("BUF", "HB")))
 
-    seen = set()
-    lengths = []
+    orders = {}
     broken = []
     for chain in range(SCAN_CHAINS):
         net = port_net.get("scan_in[%d]" % chain)
@@ -331,6 +355,16 @@ def check_scan(checks, design):
             continue
         if "stage1_q" in plain(order[-1]) and not plain(order[-1]).startswith("u_passthru."):
             broken.append(chain)
+        orders[chain] = order
+    return orders, broken
+
+
+def check_scan(checks, design):
+    flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
+    orders, broken = trace_chains(design)
+    seen = set()
+    lengths = []
+    for order in orders.values():
         seen.update(order)
         lengths.append(len(order))
     checks.expect(not broken, "scan chains 0..%d run from scan_in to scan_out (broken: %s)"
@@ -383,13 +417,14 @@ def main():
     parser.add_argument("--sites", help="slice-placement sites")
     parser.add_argument("--ci-report", help="counts written by the placement step")
     parser.add_argument("--unmatched", type=int, default=0)
+    parser.add_argument("--spares", help="placed or routed DEF whose spare cells add to the floorplan's utilization")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     args = parser.parse_args()
 
     checks = Checks()
     sizes = cell_sizes(args.platform)
     if args.floorplan:
-        check_floorplan(checks, Def(args.floorplan), sizes)
+        check_floorplan(checks, Def(args.floorplan), sizes, Def(args.spares) if args.spares else None)
     if args.placed:
         placed = Def(args.placed, with_nets=True)
         check_macros(checks, placed, sizes)

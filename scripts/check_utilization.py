@@ -18,6 +18,8 @@ PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="DEF written after the floorplan step")
+    parser.add_argument("--spares", help="placed or routed DEF whose spare cells, created after global "
+                        "placement, add to the floorplan's figure")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
@@ -62,7 +64,15 @@ def main():
     checks = floorplan.Checks()
     checks.expect(not unknown, "every master has a LEF size (%s)"
                   % (", ".join("%s: %d" % item for item in sorted(unknown.items())[:5]) or "all"))
-    floorplan.check_floorplan(checks, design, sizes)
+    spares = None
+    if args.spares:
+        if not os.path.isfile(args.spares):
+            print("MISS  no DEF at %s" % args.spares)
+            return 1
+        spares = floorplan.Def(args.spares)
+        area, count = floorplan.spare_area(spares, sizes)
+        print("  spare cells     %9d             %10.1f um2  (from %s)" % (count, area, args.spares))
+    floorplan.check_floorplan(checks, design, sizes, spares)
 
     for text in checks.passes:
         print("pass  " + text)

@@ -27,13 +27,17 @@ SLICE_SITES   ?= $(PNR_DIR)/slice_sites.tsv
 SCAN_REPORT   ?= $(PNR_DIR)/reports/asap7/genk_ae/base/scan_chains.txt
 TB_DIR        ?= tb
 
+# A layout with spare cells names its group report; the spares then count
+# into the utilization and have a check of their own.
+SPARE_GROUPS  ?=
+
 CHECK_VARS = CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_NETLIST) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
              SLICE_SITES=$(SLICE_SITES) SCAN_REPORT=$(SCAN_REPORT) OWN_DIR=$(OWN_DIR) \
-             RTL_FILES="$(RTL_FILES)" TB_DIR=$(TB_DIR)
+             RTL_FILES="$(RTL_FILES)" TB_DIR=$(TB_DIR) SPARE_GROUPS=$(SPARE_GROUPS)
 
-OWN_CHECKS = scan-shift reset-x utilization slvt-share slice-distance
+OWN_CHECKS = scan-shift reset-x utilization slvt-share slice-distance $(if $(SPARE_GROUPS),spares)
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) spares
 
 # Every check runs, also after one has failed
 own-checks:
@@ -110,7 +114,11 @@ reset-x: $(CELL_MODELS)
 # ---------------------------------------------------------------------------
 
 utilization:
-	$(PYTHON) scripts/check_utilization.py --def $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/check_utilization.py --def $(FLOORPLAN_DEF) $(if $(SPARE_GROUPS),--spares $(CHECK_DEF))
+
+spares:
+	@test -n "$(SPARE_GROUPS)" || { echo "spares: no group report named"; exit 1; }
+	$(PYTHON) scripts/check_spares.py --def $(CHECK_DEF) --groups $(SPARE_GROUPS) --sites $(SLICE_SITES)
 
 slvt-share:
 	$(PYTHON) scripts/check_slvt.py $(CHECK_DEF) $(CHECK_NETLIST)
