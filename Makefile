@@ -259,12 +259,15 @@ signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff
 	$(MAKE) --no-print-directory grade-views || status=1; \
 	exit $$status
 
-# Releases 1.0 and 1.1 rebuild byte for byte: their routed DEFs against the
-# SHA-256 sums that the release 1.1 record gives
-def-sums: $(FINAL_DEF) $(ECO_FINAL_DEF)
-	python3 scripts/check_def_sums.py --record runs/release_1_1.rst \
+# Releases 1.0, 1.1 and 1.2 rebuild byte for byte: their routed DEFs against
+# the SHA-256 sums that the release 1.1 record gives for 1.0 and 1.1, and
+# that the release 1.2 record gives for the grade (the DEF of runs
+# grade_first and grade_record)
+def-sums: $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF)
+	python3 scripts/check_def_sums.py --record runs/release_1_1.rst --record runs/release_1_2.rst \
 	  --file "release 1.0 routed DEF (base/6_final.def)" $(FINAL_DEF) \
-	  --file "ECO final DEF (eco/6_final.def)" $(ECO_FINAL_DEF)
+	  --file "ECO final DEF (eco/6_final.def)" $(ECO_FINAL_DEF) \
+	  --file "grade routed DEF (grade base/6_final.def)" $(GRADE_FINAL_DEF)
 
 # The hand-off views against the RTL, the pin script and the final layout
 views: $(HANDOFF_DIR)/genk_ae.lef

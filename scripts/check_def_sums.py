@@ -13,6 +13,7 @@ that is not hex, a file that is missing or a sum that differs fails.
 
 import argparse
 import hashlib
+import os
 import re
 import sys
 
@@ -39,22 +40,32 @@ def file_sum(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--record", required=True, help="release record with the table of sums")
+    parser.add_argument("--record", action="append", required=True,
+                        help="release record with a table of sums; several may be given, and a compared file "
+                             "whose label two records give different sums fails")
     parser.add_argument("--file", nargs=2, action="append", metavar=("LABEL", "PATH"), required=True,
                         help="a row's label in the record and the built file to compare")
     args = parser.parse_args()
 
-    try:
-        sums = record_sums(args.record)
-    except OSError as error:
-        print("MISS  record %s: %s" % (args.record, error))
-        return 1
-
+    sums = {}
     misses = 0
+    for record in args.record:
+        try:
+            found = record_sums(record)
+        except OSError as error:
+            print("MISS  record %s: %s" % (record, error))
+            return 1
+        wanted = {label for label, _ in args.file}
+        for label, value in found.items():
+            if label in wanted and label in sums and sums[label] != value:
+                print("MISS  %s: %s gives %s, an earlier record %s" % (label, record, value, sums[label]))
+                misses += 1
+            sums.setdefault(label, value)
+
     for label, path in args.file:
         expected = sums.get(label)
         if expected is None:
-            print("MISS  %s: no row in %s" % (label, args.record))
+            print("MISS  %s: no row in %s" % (label, ", ".join(args.record)))
             misses += 1
             continue
         try:
@@ -68,7 +79,9 @@ def main():
         else:
             print("MISS  %s: %s has %s, the record %s" % (label, path, actual[:len(expected)], expected))
             misses += 1
-    print("DEF sums: %d of %d equal the record" % (len(args.file) - misses, len(args.file)))
+    equal = sum(1 for label, path in args.file if label in sums and os.path.isfile(path)
+                and file_sum(path).startswith(sums[label]))
+    print("DEF sums: %d of %d equal the record" % (equal, len(args.file)))
     return 1 if misses else 0
 
 
