@@ -300,10 +300,15 @@ def check_vt(checks, design):
     checks.expect(share <= SLVT_SHARE_MOST, "SLVT share %.1f%% of %d cells (at most 28%%)" % (100 * share, len(logic)))
 
 
+PASS_CELLS = ("BUF", "HB", "INV")
+
+
 def trace_chains(design):
     """Each scan chain's flops from scan_in to scan_out, through repair
-    buffers and delay cells; returns the orders by chain and the chains
-    that break or end wrongly."""
+    buffers, delay cells and inverters (repair rebuffers a flop's output
+    with inverter pairs on a routed layout; the scan shift simulation, not
+    this trace, judges the polarity); returns the orders by chain and the
+    chains that break or end wrongly."""
     drives = {}
     loads = defaultdict(list)
     for net, pins in design.nets.items():
@@ -327,7 +332,7 @@ def trace_chains(design):
                 return inst
         if depth < 6:
             for inst, pin, master in loads.get(net, []):
-                if pin == "A" and master.startswith(("BUF", "HB")):
+                if pin == "A" and master.startswith(PASS_CELLS):
                     found = next_flop(drives.get((inst, "Y")), depth + 1)
                     if found:
                         return found
@@ -338,7 +343,7 @@ def trace_chains(design):
             return True
         return depth < 6 and any(
             reaches_port(drives.get((inst, "Y")), port, depth + 1)
-            for inst, pin, master in loads.get(net, []) if pin == "A" and master.startswith(("BUF", "HB")))
+            for inst, pin, master in loads.get(net, []) if pin == "A" and master.startswith(PASS_CELLS))
 
     orders = {}
     broken = []
