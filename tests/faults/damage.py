@@ -146,6 +146,174 @@ def drop_macros(args):
     print("dropped %d macros" % dropped)
 
 
+# ---------------------------------------------------------------------------
+# Spare groups
+# ---------------------------------------------------------------------------
+
+SPARE = "spare_"
+
+
+def def_sections(lines):
+    """Line ranges of the COMPONENTS and NETS sections."""
+    spans = {}
+    start = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] in (["COMPONENTS"], ["NETS"]):
+            start = (words[0], number)
+        elif start and words[:2] == ["END", start[0]]:
+            spans[start[0]] = (start[1] + 1, number)
+            start = None
+    if "COMPONENTS" not in spans or "NETS" not in spans:
+        fail("no COMPONENTS or NETS section")
+    return spans
+
+
+def net_statements(lines, span):
+    """(first line, last line, name) of every net statement."""
+    nets = []
+    first = name = None
+    for number in range(*span):
+        words = lines[number].split()
+        if words[:1] == ["-"] and first is None:
+            first, name = number, words[1]
+        if first is not None and lines[number].rstrip().endswith(";"):
+            nets.append((first, number, name))
+            first = None
+    return nets
+
+
+def masters_of(lines, span):
+    masters = {}
+    for number in range(*span):
+        words = lines[number].split()
+        if len(words) > 2 and words[0] == "-":
+            masters[words[1]] = (words[2], number)
+    return masters
+
+
+def detach(lines, nets, inst, pin):
+    """Take one connection off its net; returns the net's name."""
+    pattern = re.compile(r"\( %s %s \) ?" % (re.escape(inst), re.escape(pin)))
+    for first, last, name in nets:
+        for number in range(first, last + 1):
+            if pattern.search(lines[number]):
+                lines[number] = pattern.sub("", lines[number], count=1)
+                return name
+    fail("no connection %s %s" % (inst, pin))
+
+
+def attach(lines, nets, net, inst, pin):
+    for first, last, name in nets:
+        if name == net:
+            lines[first] = lines[first].replace("- %s" % name, "- %s ( %s %s )" % (name, inst, pin), 1)
+            return
+    fail("no net %s" % net)
+
+
+def signal_net(lines, nets, masters):
+    """A net of the design's own logic, driven by a cell's Y pin."""
+    for first, last, name in nets:
+        text = " ".join(lines[first:last + 1]).split("+")[0]
+        if name.startswith(SPARE) or "clk" in name:
+            continue
+        pins = re.findall(r"\( (\S+) (\S+) \)", text)
+        if any(pin == "Y" and not inst.startswith(SPARE) for inst, pin in pins) and len(pins) >= 2:
+            return name
+    fail("no signal net")
+
+
+def spare_damage(args):
+    """Damage the spare groups of a DEF in one of several ways."""
+    with open(args.def_path) as text:
+        lines = text.readlines()
+    spans = def_sections(lines)
+    masters = masters_of(lines, spans["COMPONENTS"])
+    nets = net_statements(lines, spans["NETS"])
+    spares = sorted(name for name in masters if name.startswith(SPARE))
+    if not spares:
+        fail("no spare cell in %s" % args.def_path)
+    first_group = spares[0].rsplit("_", 1)[0]
+    units = next((float(line.split()[3]) for line in lines[:50] if line.startswith("UNITS")), None)
+
+    if args.how == "drop-region":
+        # every cell of every group in one region, with their connections
+        prefix = "%s%s_" % (SPARE, args.region)
+        dropped = {name for name in spares if name.startswith(prefix)}
+        if not dropped:
+            fail("no group in region %s" % args.region)
+        lines = [line for number, line in enumerate(lines)
+                 if not (spans["COMPONENTS"][0] <= number < spans["COMPONENTS"][1]
+                         and len(line.split()) > 1 and line.split()[1] in dropped)]
+        count = len(dropped)
+        text = "".join(lines)
+        text = re.sub(r"\( (%s\S*) \S+ \) ?" % re.escape(prefix), "", text)
+        text = re.sub(r"^COMPONENTS (\d+) ;", lambda m: "COMPONENTS %d ;" % (int(m.group(1)) - count), text, flags=re.M)
+        lines = text.splitlines(True)
+        print("dropped %d spare cells of region %s" % (count, args.region))
+    elif args.how == "input-on-signal":
+        inst = first_group + "_nand0"
+        old = detach(lines, nets, inst, "A")
+        new = signal_net(lines, nets, masters)
+        attach(lines, nets, new, inst, "A")
+        print("%s/A moved from %s to %s" % (inst, old, new))
+    elif args.how == "output-on-signal":
+        inst = first_group + "_inv0"
+        new = signal_net(lines, nets, masters)
+        attach(lines, nets, new, inst, "Y")
+        print("%s/Y joined to %s" % (inst, new))
+    elif args.how == "gated-clock":
+        inst = first_group + "_flop0"
+        gate = next((name for name, (master, _) in masters.items() if master.startswith("ICG")), None)
+        if gate is None:
+            fail("no clock gate")
+        gated = next((name for first, last, name in nets
+                      if "( %s GCLK )" % gate in " ".join(lines[first:last + 1])), None)
+        if gated is None:
+            fail("no net on %s GCLK" % gate)
+        old = detach(lines, nets, inst, "CLK")
+        attach(lines, nets, gated, inst, "CLK")
+        print("%s/CLK moved from %s to %s, behind %s" % (inst, old, gated, gate))
+    elif args.how == "off-chain":
+        inst = first_group + "_flop0"
+        old = detach(lines, nets, inst, "SI")
+        print("%s/SI taken off %s" % (inst, old))
+    elif args.how == "onto-slice-site":
+        with open(args.sites) as text:
+            site = next((line.split("\t") for line in text if line.startswith("u_corr.")), None)
+        if site is None or units is None:
+            fail("no column register in %s or no UNITS" % args.sites)
+        x, y = round(float(site[1]) * units), round(float(site[2]) * units)
+        place = re.compile(r"(\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))")
+        members = [name for name in spares if name.startswith(first_group + "_")]
+        origin = None
+        for name in members:
+            number = masters[name][1]
+            found = place.search(lines[number])
+            if origin is None:
+                origin = (int(found.group(2)), int(found.group(3)))
+            origin = (min(origin[0], int(found.group(2))), min(origin[1], int(found.group(3))))
+        for name in members:
+            number = masters[name][1]
+            lines[number] = place.sub(lambda m: "%s%d %d%s" % (m.group(1), int(m.group(2)) - origin[0] + x,
+                                                                int(m.group(3)) - origin[1] + y, m.group(4)),
+                                      lines[number], count=1)
+        print("moved group %s (%d cells) onto the site of %s" % (first_group, len(members), plain(site[0])))
+    elif args.how == "inflate":
+        # copies of every spare cell, as if the groups were several times larger
+        extra = []
+        for copy in range(1, args.copies + 1):
+            for name in spares:
+                line = lines[masters[name][1]]
+                extra.append(line.replace("- %s " % name, "- %s_copy%d " % (name, copy), 1))
+        end = spans["COMPONENTS"][1]
+        lines[end:end] = extra
+        lines = [re.sub(r"^COMPONENTS (\d+) ;", lambda m: "COMPONENTS %d ;" % (int(m.group(1)) + len(extra)), line)
+                 for line in lines]
+        print("added %d copies of spare cells" % len(extra))
+    rewrite(args.def_path, lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -169,6 +337,15 @@ def main():
     command = commands.add_parser("drop-macros", help=drop_macros.__doc__)
     command.add_argument("def_path")
     command.set_defaults(run=drop_macros)
+
+    command = commands.add_parser("spares", help=spare_damage.__doc__)
+    command.add_argument("how", choices=["drop-region", "input-on-signal", "output-on-signal", "gated-clock",
+                                         "off-chain", "onto-slice-site", "inflate"])
+    command.add_argument("def_path")
+    command.add_argument("--region", default="chB", help="for drop-region: chA, chB, chC, capture, read, analysis")
+    command.add_argument("--sites", help="for onto-slice-site: slice-placement sites")
+    command.add_argument("--copies", type=int, default=3, help="for inflate")
+    command.set_defaults(run=spare_damage)
 
     args = parser.parse_args()
     args.run(args)

@@ -1,0 +1,214 @@
+# ---------------------------------------------------------------------------
+# genk_ae_112g_spare.toml : sign-off of the spare-cell base (release 1.3)
+# ---------------------------------------------------------------------------
+
+include = "signoff/genk_ae_112g.limits.toml"
+design  = "grade/design.json"
+
+# The base is the 112G grade laid out again with groups of spare cells: the
+# grade's limits, design file and constraints, and the layout that
+# spare/spare.mk builds from the release 1.1 sources in its own folder.
+# The spare cells need no entry of their own here: combinational spares have
+# their inputs on tie cells and their outputs open, and the spare flops are
+# ordinary scan flops on the core clock with their data input tied low.
+[files]
+synth = "build/spare/synth/genk_ae.v"
+def   = "build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
+gds   = "build/spare/genk_ae/results/asap7/genk_ae/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/genk_ae_112g_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/genk_ae_112g_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+# Ports that the specification ignores
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "accesses are word aligned, so paddr[1:0] is ignored, and every access is accepted whatever its pprot (interface specification, sections 5.1 and 5.2)"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan swap after the floorplan and the stitching after global placement add the chains; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1_q"]
+modes  = ["func"]
+reason = "rst_n is asynchronous and enters the core reset synchroniser, two plain flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1_q"]
+modes  = ["func"]
+reason = "presetn is asynchronous and enters the APB reset synchroniser, two plain flops on pclk"
+
+# Reset status of each domain as seen by the other
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset.stage2_q"]
+modes  = ["func"]
+reason = "the synchronised APB reset reaches the core side only through u_apb_rst_sync, two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.g_stretch.reset_q"]
+reason = "the stretched core reset reaches the APB side through u_core_rst_sync, two flops on pclk"
+
+# Bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.req_q"]
+reason = "four-phase request from the APB side, caught by u_req_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.ack_q"]
+reason = "four-phase acknowledge from the core side, caught by u_ack_sync on pclk"
+
+# Data that the handshake qualifies
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.hold_addr_q", "u_apb_bridge.hold_write_q", "u_apb_bridge.hold_wdata_q", "u_apb_bridge.hold_strb_q"]
+to     = ["u_apb_bridge.bus_addr_q", "u_apb_bridge.bus_write_q", "u_apb_bridge.bus_wdata_q", "u_apb_bridge.bus_strb_q"]
+reason = "the APB side holds the access from setup until it completes; the core side copies it in the first cycle that the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.ack_rdata_q", "u_apb_bridge.ack_err_q"]
+to     = ["u_apb_bridge.prdata_q", "u_apb_bridge.pslverr_q"]
+reason = "the core side holds read data and error from bus_done until the next access; the APB side samples them through a clock gate enabled by the synchronised acknowledge"
+
+# ---------------------------------------------------------------------------
+# Faults: the grade's, on the base's layout, and the spare check and the
+# utilization with spares, each on a damaged copy of the base's routed DEF
+# ---------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/saturated_clear_wins.patch"
+fails = "bench"
+
+# The scan shift check must read the base's own chain report, which counts
+# the spare flops: the grade's report, without them, gives other lengths.
+[[fault]]
+name    = "chain_report_of_the_grade"
+build   = "cp build/grade/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
+command = "make -f scripts/checks.mk scan-shift CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def CHECK_NETLIST=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.v SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt TB_DIR=build/eco/src/tb OWN_DIR=build/own_checks_spare"
+says    = "SCAN FAIL"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.v", "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt",
+           "build/grade/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
+
+[[fault]]
+name    = "slvt_heavy"
+build   = "python3 tests/faults/damage.py slvt build/spare/genk_ae/results/asap7/genk_ae/base/6_final.v"
+command = "make -f scripts/checks.mk slvt-share CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def CHECK_NETLIST=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.v"
+says    = "MISS  6_final.v: SLVT share"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.v"]
+
+[[fault]]
+name    = "slice_register_moved"
+build   = "python3 tests/faults/damage.py move-slice build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk slice-distance CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+says    = "of their sites (1 farther)"
+
+# The spare check, each item on a copy of the routed DEF damaged in one way
+
+# channel B's groups removed: its cells lose their reach
+[[fault]]
+name    = "spare_channel_groups_removed"
+build   = "python3 tests/faults/damage.py spares drop-region build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def --region chB"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+says    = "MISS  every standard cell within 15 um of a group"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+
+# the analysis region's groups removed: its units lose their capacity
+[[fault]]
+name    = "spare_analysis_groups_removed"
+build   = "python3 tests/faults/damage.py spares drop-region build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def --region analysis"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+says    = "MISS  for all"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+
+# one NAND spare's input taken off its tie cell onto a signal net
+[[fault]]
+name    = "spare_input_on_signal"
+build   = "python3 tests/faults/damage.py spares input-on-signal build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+says    = "MISS  every spare input tied"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+
+# one inverter spare's output joined to a signal net
+[[fault]]
+name    = "spare_output_on_signal"
+build   = "python3 tests/faults/damage.py spares output-on-signal build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+says    = "MISS  every combinational spare's output open"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+
+# one spare flop's clock taken from behind a clock gate
+[[fault]]
+name    = "spare_flop_behind_clock_gate"
+build   = "python3 tests/faults/damage.py spares gated-clock build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+says    = "MISS  every spare flop clocked from clk"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+
+# one spare flop's scan input left open, which breaks its chain
+[[fault]]
+name    = "spare_flop_off_chain"
+build   = "python3 tests/faults/damage.py spares off-chain build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+says    = "MISS  every spare flop on a scan chain"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+
+# one group moved onto a column register's site
+[[fault]]
+name    = "spare_group_on_slice_site"
+build   = "python3 tests/faults/damage.py spares onto-slice-site build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def --sites build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+says    = "MISS  no group under a macro"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+
+# The utilization with the spares counted, seen to leave its band when the
+# spare cells are four times as many
+[[fault]]
+name    = "spare_utilization_band"
+build   = "python3 tests/faults/damage.py spares inflate build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def --copies 3"
+command = "make -f scripts/checks.mk utilization CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def FLOORPLAN_DEF=build/spare/genk_ae/floorplan.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt"
+says    = "MISS  utilization at the floorplan"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/floorplan.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt"]
