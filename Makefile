@@ -42,10 +42,12 @@ all: final
 
 # A stage reruns only when the content of its inputs changes: each stamp
 # is rewritten only when the hash of those files differs from the last one.
+# The new hash goes to a file named by the shell's process, so that two
+# makes that share a stamp (CI's parallel shells) never take each other's.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ---------------------------------------------------------------------------

@@ -44,29 +44,37 @@ check eco_fn signoff_partial signoff run -j $threads signoff/genk_ae_saturated.t
 check model python3 -m pytest -q tests
 
 # ---------------------------------------------------------------------------
-# Flow through placement: release 1.0, and beside it the 112G grade
+# Flow through placement: release 1.0, and beside it the 112G grade and the
+# spare-cell base
 # ---------------------------------------------------------------------------
 
-# While the grade's sources are release 1.1's, its bench, mutants and
-# coverage are those above; the grade adds its design check, its flow
-# through placement with the floorplan and constraint checks, the proof of
-# its placed netlist against the release 1.1 sources, and its early check.
-# The grade's checks run in a second shell beside release 1.0's, each on
-# $threads threads, and report when both are done.
-grade_checks() {
+# While the sources of the grade and the base are release 1.1's, their
+# bench, mutants and coverage are those above. Each adds its design check,
+# its flow through placement with the floorplan, scan and constraint checks
+# (the base's with the spares counted into the utilization and its spare
+# check on the placed layout), the proof of its placed netlist against the
+# release 1.1 sources, and its early check. Each runs in a shell of its own
+# beside release 1.0's, on $threads threads, and reports when all are done.
+# side_checks NAME CONFIG: NAME is the make prefix and names the count
+side_checks() {
+  local name=$1 config=$2
   passed=0
   failed=0
   failures=""
-  check grade_design signoff_partial signoff run -j $threads signoff/genk_ae_112g.toml --only lock,design \
-    --out build/ci/signoff_grade_design
-  check grade_flow make --no-print-directory grade-flow-ci THREADS=$threads
-  check grade_equiv make --no-print-directory grade-equivalence THREADS=$threads
-  check grade_early signoff_partial make --no-print-directory grade-early THREADS=$threads SIGNOFF_CORES=$threads
-  echo "$passed $failed$failures" > build/ci/grade.count
+  check ${name}_design signoff_partial signoff run -j $threads $config --only lock,design \
+    --out build/ci/signoff_${name}_design
+  check ${name}_flow make --no-print-directory $name-flow-ci THREADS=$threads
+  check ${name}_equiv make --no-print-directory $name-equivalence THREADS=$threads
+  check ${name}_early signoff_partial make --no-print-directory $name-early THREADS=$threads SIGNOFF_CORES=$threads
+  echo "$passed $failed$failures" > build/ci/$name.count
 }
-rm -f build/ci/grade.count
-grade_checks > build/ci/grade.out 2>&1 &
-grade_pid=$!
+sides="grade:signoff/genk_ae_112g.toml spare:signoff/genk_ae_112g_spare.toml"
+side_pids=""
+for side in $sides; do
+  rm -f build/ci/${side%%:*}.count
+  side_checks ${side%%:*} ${side#*:} > build/ci/${side%%:*}.out 2>&1 &
+  side_pids="$side_pids $!"
+done
 
 check flow make flow-ci THREADS=$threads
 check equivalence make equivalence THREADS=$threads
@@ -74,19 +82,22 @@ check equivalence make equivalence THREADS=$threads
 check early signoff_partial make --no-print-directory early THREADS=$threads SIGNOFF_CORES=$threads
 check own make --no-print-directory -f scripts/checks.mk own-checks THREADS=$threads
 
-# The grade's shell counts its own checks
-wait $grade_pid
-cat build/ci/grade.out
-if [ -s build/ci/grade.count ]; then
-  read -r grade_passed grade_failed grade_failures < build/ci/grade.count
-  passed=$((passed + grade_passed))
-  failed=$((failed + grade_failed))
-  failures="$failures ${grade_failures:-}"
-else
-  failed=$((failed + 1))
-  failures="$failures grade_checks"
-  echo "grade_checks FAIL  (no count from the grade's shell)"
-fi
+# Each side's shell counts its own checks
+wait $side_pids
+for side in $sides; do
+  name=${side%%:*}
+  cat build/ci/$name.out
+  if [ -s build/ci/$name.count ]; then
+    read -r side_passed side_failed side_failures < build/ci/$name.count
+    passed=$((passed + side_passed))
+    failed=$((failed + side_failed))
+    failures="$failures ${side_failures:-}"
+  else
+    failed=$((failed + 1))
+    failures="$failures ${name}_checks"
+    echo "${name}_checks FAIL  (no count from its shell)"
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
