@@ -97,7 +97,7 @@ $(SPARE_BUILD)/spare_cells.txt: $(SPARE_FINAL_DEF)
 	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' $< > $@
 	wc -l < $@
 
-doc/spare.png: $(SPARE_BUILD)/spare_cells.txt flow/floorplan_picture.py
+doc/spare.png: $(SPARE_BUILD)/spare_cells.txt flow/floorplan_picture.py spare/spare.mk
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(SPARE_FINAL_DEF) --sites $(SPARE_PNR)/slice_sites.tsv \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --mark $< \
-	  --title "genk_ae release 1.3 (spare-cell base of the 112G grade): spare groups marked" $@
+	  --title "genk_ae release 1.3, spare-cell base: spare groups marked" $@
