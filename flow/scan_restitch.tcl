@@ -227,8 +227,12 @@ dict for {root members} $groups {
 # ---------------------------------------------------------------------------
 
 set chain_report [open $reports/scan_chains.txt w]
+set spare_chains {}
 foreach entry [lsort -integer -index 0 $restitched] {
   lassign $entry chain root order
+  foreach inst $order {
+    if {[string match spare_* [$inst getName]]} { lappend spare_chains $chain }
+  }
   set previous [[[$block findInst "scan_port_buffer_scan_in_$chain"] findITerm Y] getNet]
   foreach inst $order {
     set si [$inst findITerm SI]
@@ -246,6 +250,10 @@ foreach entry [lsort -integer -index 0 $restitched] {
 
   puts $chain_report [format "chain %2d  %-5s %5d flops  %s .. %s" $chain $root [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+# the spare flops of a build with spare groups, counted in the chains above
+if {[llength $spare_chains]} {
+  puts $chain_report [format "spare flops %d on chains %s" [llength $spare_chains] [join [lsort -integer -unique $spare_chains] ,]]
 }
 close $chain_report
 

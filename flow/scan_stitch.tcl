@@ -102,6 +102,7 @@ if {$bus_chains} {
 # ---------------------------------------------------------------------------
 
 set chain 0
+set spare_chains {}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach {root count} $plan {
   set flops [lsort -integer -index 0 [dict get $domains $root]]
@@ -121,6 +122,7 @@ foreach {root count} $plan {
 
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach inst $order {
+      if {[string match spare_* [$inst getName]]} { lappend spare_chains $chain }
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
@@ -151,6 +153,10 @@ foreach {root count} $plan {
       [[lindex $order 0] getName] [[lindex $order end] getName]]
     incr chain
   }
+}
+# the spare flops of a build with spare groups, counted in the chains above
+if {[llength $spare_chains]} {
+  puts $report [format "spare flops %d on chains %s" [llength $spare_chains] [join [lsort -integer -unique $spare_chains] ,]]
 }
 close $report
 
