@@ -241,13 +241,13 @@ include spare/spare.mk
 
 SIGNOFF_ARGS ?=
 
-# Release 1.0, the release 1.1 ECO on its routed database and the 112G
-# grade (release 1.2), each signed off with its own configuration. The
-# routed DEFs of releases 1.0 and 1.1 are first compared with the sums of
-# the release 1.1 record. The project's own checks and the checks of the
-# hand-off views run even when a command fails, and any failure fails the
-# target.
-signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff
+# Release 1.0, the release 1.1 ECO on its routed database, the 112G grade
+# (release 1.2) and the spare-cell base (release 1.3), each signed off with
+# its own configuration. The routed DEFs of releases 1.0, 1.1 and 1.2 are
+# first compared with their recorded sums. The project's own checks and the
+# checks of the hand-off views run even when a command fails, and any
+# failure fails the target.
+signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff spare-final spare-handoff
 	status=0; \
 	$(MAKE) --no-print-directory def-sums || status=1; \
 	signoff run signoff/genk_ae.toml $(SIGNOFF_ARGS) || status=1; \
@@ -259,6 +259,10 @@ signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff
 	signoff run signoff/genk_ae_112g.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-views || status=1; \
+	signoff run signoff/genk_ae_112g_spare.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory spare-views || status=1; \
 	exit $$status
 
 # Releases 1.0, 1.1 and 1.2 rebuild byte for byte: their routed DEFs against
@@ -299,7 +303,8 @@ check-floorplan: $(PLACED_DEF)
 flow-ci: $(PLACED_DEF) check-floorplan
 	python3 scripts/check_floorplan.py --ci-report $(REPORTS)/ci_checks.txt \
 	  --unmatched "$$($(call unmatched_constraints,$(SYNTH_DIR)/synth.log $(LOGS)/*.log))"
-	$(if $(SPARE_GROUPS),python3 scripts/check_spares.py --def $(PLACED_DEF) --groups $(SPARE_GROUPS) --sites $(SLICE_SITES))
+	$(if $(SPARE_GROUPS),python3 scripts/check_spares.py --def $(PLACED_DEF) --groups $(SPARE_GROUPS) --sites $(SLICE_SITES) \
+	  --chains $(REPORTS)/scan_chains.txt)
 
 # The placed netlist loses its scan outputs, as the reference does, and
 # scan_en is held low in the job.

@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--sites", required=True, help="slice-placement sites")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    parser.add_argument("--chains", help="the stitching's chain report, which must count every scan flop and the "
+                        "spare flops")
     parser.add_argument("--figures", help="file for the reach and capacity figures of every unit")
     args = parser.parse_args()
 
@@ -284,6 +286,24 @@ def main():
                   "every spare flop on a scan chain (%d of %d, on chains %s; broken chains: %s)"
                   % (len(flops) - len(off_chain), len(flops), ",".join(str(c) for c in sorted(chains)) or "none",
                      broken or "none"))
+
+    if args.chains:
+        total, reported, lines = 0, None, 0
+        if not os.path.isfile(args.chains):
+            checks.expect(False, "chain report %s exists" % args.chains)
+        else:
+            with open(args.chains) as report:
+                for line in report:
+                    words = line.split()
+                    if words[:1] == ["chain"] and len(words) >= 5 and words[4] == "flops":
+                        total += int(words[3])
+                        lines += 1
+                    elif words[:2] == ["spare", "flops"] and len(words) >= 3:
+                        reported = int(words[2])
+            scan_flops = sum(1 for master, _ in design.components.values() if master.startswith("SDFH"))
+            checks.expect(lines == floorplan.SCAN_CHAINS and total == scan_flops and reported == len(flops),
+                          "chain report counts %d chains, %d of the layout's %d scan flops and %s of its %d spare flops"
+                          % (lines, total, scan_flops, reported, len(flops)))
 
     # ---- reach and capacity ---------------------------------------------
     masters = {name: master for name, (master, _) in design.components.items()}

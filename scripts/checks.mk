@@ -118,7 +118,8 @@ utilization:
 
 spares:
 	@test -n "$(SPARE_GROUPS)" || { echo "spares: no group report named"; exit 1; }
-	$(PYTHON) scripts/check_spares.py --def $(CHECK_DEF) --groups $(SPARE_GROUPS) --sites $(SLICE_SITES)
+	$(PYTHON) scripts/check_spares.py --def $(CHECK_DEF) --groups $(SPARE_GROUPS) --sites $(SLICE_SITES) \
+	  --chains $(SCAN_REPORT)
 
 slvt-share:
 	$(PYTHON) scripts/check_slvt.py $(CHECK_DEF) $(CHECK_NETLIST)

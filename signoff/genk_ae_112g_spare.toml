@@ -143,7 +143,7 @@ needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.v"]
 [[fault]]
 name    = "slice_register_moved"
 build   = "python3 tests/faults/damage.py move-slice build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def build/spare/genk_ae/slice_sites.tsv"
-command = "make -f scripts/checks.mk slice-distance CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk slice-distance CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
 says    = "of their sites (1 farther)"
 
 # The spare check, each item on a copy of the routed DEF damaged in one way
@@ -152,57 +152,73 @@ says    = "of their sites (1 farther)"
 [[fault]]
 name    = "spare_channel_groups_removed"
 build   = "python3 tests/faults/damage.py spares drop-region build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def --region chB"
-command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
 says    = "MISS  every standard cell within 15 um of a group"
-needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
 
 # the analysis region's groups removed: its units lose their capacity
 [[fault]]
 name    = "spare_analysis_groups_removed"
 build   = "python3 tests/faults/damage.py spares drop-region build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def --region analysis"
-command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
 says    = "MISS  for all"
-needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
 
 # one NAND spare's input taken off its tie cell onto a signal net
 [[fault]]
 name    = "spare_input_on_signal"
 build   = "python3 tests/faults/damage.py spares input-on-signal build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
-command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
 says    = "MISS  every spare input tied"
-needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
 
 # one inverter spare's output joined to a signal net
 [[fault]]
 name    = "spare_output_on_signal"
 build   = "python3 tests/faults/damage.py spares output-on-signal build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
-command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
 says    = "MISS  every combinational spare's output open"
-needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
 
 # one spare flop's clock taken from behind a clock gate
 [[fault]]
 name    = "spare_flop_behind_clock_gate"
 build   = "python3 tests/faults/damage.py spares gated-clock build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
-command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
 says    = "MISS  every spare flop clocked from clk"
-needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
 
 # one spare flop's scan input left open, which breaks its chain
 [[fault]]
 name    = "spare_flop_off_chain"
 build   = "python3 tests/faults/damage.py spares off-chain build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
-command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
 says    = "MISS  every spare flop on a scan chain"
-needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
 
 # one group moved onto a column register's site
 [[fault]]
 name    = "spare_group_on_slice_site"
 build   = "python3 tests/faults/damage.py spares onto-slice-site build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def --sites build/spare/genk_ae/slice_sites.tsv"
-command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
 says    = "MISS  no group under a macro"
-needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv"]
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
+
+# The spare check must read the base's own chain report, which counts every
+# scan flop and the spare flops: the grade's report counts neither
+[[fault]]
+name    = "spare_chain_report_of_the_grade"
+build   = "cp build/grade/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
+says    = "MISS  chain report counts"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv", "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt", "build/grade/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
 
 # The utilization with the spares counted, seen to leave its band when the
 # spare cells are four times as many

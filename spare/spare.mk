@@ -85,7 +85,8 @@ spare-own-checks: spare-final
 # The spare check alone on the routed layout, with its figures by unit
 spare-check: spare-final
 	python3 scripts/check_spares.py --def $(SPARE_FINAL_DEF) --groups $(SPARE_PLAN) \
-	  --sites $(SPARE_PNR)/slice_sites.tsv --figures $(SPARE_REPORTS)/spare_figures.txt
+	  --sites $(SPARE_PNR)/slice_sites.tsv --chains $(SPARE_REPORTS)/scan_chains.txt \
+	  --figures $(SPARE_REPORTS)/spare_figures.txt
 
 # ---------------------------------------------------------------------------
 # Picture of the base's layout with the spare groups marked
