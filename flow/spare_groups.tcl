@@ -268,10 +268,12 @@ proc spare_site {region cx cy} {
     set spans [spare_intersect [spare_free_spans $y $rx0 $rx1] [spare_free_spans $upper $rx0 $rx1]]
     foreach span $spans {
       lassign $span lo hi
-      if {$hi - $lo < $group_width} continue
-      set x [expr {min(max(round($cx - $group_width / 2.0), $lo), $hi - $group_width)}]
-      set x [expr {$core_x0 + int(ceil(($x - $core_x0) / double($site_width))) * $site_width}]
-      if {$x < $lo || $x + $group_width > $hi} continue
+      # the site nearest the target within the span, on the site grid
+      set first [expr {$core_x0 + int(ceil(($lo - $core_x0) / double($site_width))) * $site_width}]
+      set last  [expr {$core_x0 + int(floor(($hi - $group_width - $core_x0) / double($site_width))) * $site_width}]
+      if {$last < $first} continue
+      set x [expr {$core_x0 + round(($cx - $group_width / 2.0 - $core_x0) / double($site_width)) * $site_width}]
+      set x [expr {min(max($x, $first), $last)}]
       if {abs($x + $group_width / 2.0 - $cx) > $pitch / 2.0} continue
       set cost [expr {hypot($x + $group_width / 2.0 - $cx, $dy)}]
       if {![llength $best] || $cost < [lindex $best 2]} { set best [list $x $y $cost] }
