@@ -31,6 +31,22 @@ genk_ae_112g,setup_slack_ns,0.034523
 genk_ae_112g,synth_cells,35918
 genk_ae_112g,timed_endpoints,37840
 genk_ae_112g,wire_length_um,415929
+genk_ae_112g_spare,bench_analysis_cycles,1024
+genk_ae_112g_spare,bench_latency_cycles,777
+genk_ae_112g_spare,bench_round_cycles,8192
+genk_ae_112g_spare,cell_area_um2,7119.69
+genk_ae_112g_spare,core_area_um2,25340.9
+genk_ae_112g_spare,die_area_um2,26074.9
+genk_ae_112g_spare,excepted_endpoints,344
+genk_ae_112g_spare,exceptions,14
+genk_ae_112g_spare,hold_slack_ns,0.006615
+genk_ae_112g_spare,max_delays_ns,0.857
+genk_ae_112g_spare,period_ns,0.857
+genk_ae_112g_spare,power_mw,66.4014
+genk_ae_112g_spare,setup_slack_ns,0.036669
+genk_ae_112g_spare,synth_cells,35918
+genk_ae_112g_spare,timed_endpoints,38092
+genk_ae_112g_spare,wire_length_um,420653
 genk_ae_saturated,bench_analysis_cycles,1024
 genk_ae_saturated,bench_latency_cycles,777
 genk_ae_saturated,bench_round_cycles,8192
