@@ -40,6 +40,13 @@ grade_first (i)            placement   +18.5    0        n/a      0.100 / 4    n
 grade_first (i)            GDS         +34.5    0        +8.2     0.100 / 2    0 (e)  14,505    42,336
 grade_record (i)           GDS         +34.5    0        +8.2     0.100 / 2    0 (e)  14,505    42,336
 release_1_2 (i)            GDS         +34.5    0        +8.2     0.100 / 2    0 (e)  14,505    42,336
+spare_1 (j)                GDS         +34.8    0        +4.9     0.100        0 (e)  n/a       42,093
+spare_2 (j)                global      +21.4    0        +15.0    0.100 / 2    n/a    n/a       n/a
+                           route
+spare_3 (j)                global      +21.5    0        +15.0    0.100 / 4    n/a    n/a       n/a
+                           route
+spare_4 (j)                GDS         +36.7    0        +6.6     0.100 / 4    0 (e)  14,604    42,674
+spare_record (j)           GDS         +36.7    0        +6.6     0.100 / 4    0 (e)  14,604    42,674
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -64,6 +71,11 @@ release_1_2 (i)            GDS         +34.5    0        +8.2     0.100 / 2    0
     that wrote its record, and release_1_2 the clean-checkout release run
     that repeated it. The placement row's overflow after the slash is that
     of the global routes of the placed block.
+(j) Release 1.3, the spare-cell base: the grade with 63 groups of spare
+    cells, signed off with its own configuration (runs/spare_base.rst);
+    spare_record is the sign-off of run spare_4's layout that wrote its
+    record. The global-route rows are the flow's own figures, with hold at
+    FF.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -119,3 +131,7 @@ block's are sign-off's on extracted parasitics.
 - ``grade_first.rst``: the 112G grade's first layout at 857 ps, its flow
   figures by stage, the paths before and after each SLVT swap, its sign-off
   and record (run grade_record), own checks, views and leakage.
+- ``spare_base.rst``: the four layouts of the spare-cell base and what each
+  decided, its flow figures beside the grade's, its clock tree and hold
+  plan, its sign-off and record (run spare_record), own checks, spare check
+  and views.
