@@ -214,3 +214,38 @@ signoff/genk_ae_112g.toml.
      - minor
      - While the grade's sources are release 1.1's, the bench, mutants and coverage run once, on release 1.1's configuration; the grade's design check, flow through placement, proof and early check run beside release 1.0's flow
      - The CI run's time from a fresh clone in a bare environment (runs/ci_grade.rst)
+
+The plan of the spare-cell base (plan, section 14) was reviewed before any
+work on it. The findings are listed in the following table. Sign-off items
+are those of the base's configuration, signoff/genk_ae_112g_spare.toml;
+the spare check is scripts/check_spares.py.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One grid of groups cannot reach every memory channel: the channels' rows are 7.0, 7.0 and 4.1 um wide with centres 44.5 and 34.6 um apart, and the best lattice of 17 to 23 um pitch still leaves a channel cell 27.5 um from a group, against a reach of 15 um
+     - serious
+     - Groups are placed by region (flow/spare_groups.tcl): a column on each channel's centre line at most 20 um apart, a row along the capture and read strips, a grid only over the analysis region; the reach is checked after the exclusions, and a slice site is a slice register's place
+     - The spare check's reach item on the routed base, farthest cell 12.2 um from a group (run spare_4); seen to fail with channel B's groups removed (fault spare_channel_groups_removed) and with two targets dropped in run spare_3 (17.2 um)
+   * - S2
+     - The example change (release 1.1's, 9 flops and 71 gates beside the register file at the north edge) does not fit there: 4 to 6 groups of 2 flops and 11 gates lie within 30 um of that edge
+     - serious
+     - The capacity is measured for every unit within 40 um of its placed cells, at least 9 flops and 71 gates, which the regional spread meets with the 1.85 um2 group
+     - The spare check's capacity item for all 13 units, the least 13 groups (reset synchronizers) and 18 (APB bridge) on the routed base (run spare_4, runs/spare_base.rst); seen to fail with the analysis region's groups removed (fault spare_analysis_groups_removed)
+   * - S3
+     - Spare flops created after the stitching never join a chain, since the reordering by clock leaf only reorders flops already on one; about 100 flops would stay off every chain and the floorplan check's scan item would fail
+     - serious
+     - The groups are created in the step after global placement ahead of the stitching (``SPARE_GROUPS_TCL``, unset by default), so the stitching collects the spare flops; the chain reports count them
+     - The scan shift simulation through all 16 chains on the base's chain report (own checks), the CI floorplan check's scan item (every scan flop on a chain), and the spare check's chain and chain-report items; fault spare_flop_off_chain
+   * - S4
+     - The utilization check reads the floorplan DEF, where no group exists yet, so it prints the grade's figure whatever the spares add
+     - minor
+     - The utilization check adds the spares' area from the placed or routed layout to the floorplan's figure; the group's cells are named in the plan (1.85 um2 with cells the flow allows)
+     - The own utilization check on the base (54.73% with 116.7 um2 of spares) and CI's floorplan check; seen to fail with the spare cells four times as many (56.11%, fault spare_utilization_band)

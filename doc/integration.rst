@@ -284,3 +284,40 @@ tightest input setup at SS is ``tap_ready`` on the 407 ps budget (745.6 of
 830 ps), then the pass-through and scan inputs on the 452 ps budget (722.1);
 the tightest input hold at FF is ``pt_in_data[83]`` (110.9 ps of hold
 against 121.6 ps, the arrival less the 8 ps uncertainty).
+
+12. Release 1.3, the spare-cell base
+====================================
+
+The base is the grade laid out again with 63 groups of spare cells (plan,
+section 14). For the chip it is the grade: the same clock, constraints,
+ports, pins, macros, supply pins and grid, and a LEF equal to release 1.0's
+shape for shape, so it drops into the same slot. A later change of the base
+is meant to be made in its metal layers alone (M1 to M7 signal wires and
+vias), which leaves the LEF, the supply pins and the base layers as they
+are. Figures come from run spare_4 (runs/spare_base.rst).
+
+``make spare-handoff`` writes its views into build/spare/genk_ae/handoff/,
+with the files of section 2 and the grade's constraints
+(genk_ae_112g_func.sdc and genk_ae_112g_shift.sdc). The timing models are
+written at 857 ps with LVT and SLVT read (329 of the base's cells are SLVT).
+The scan chains are stitched anew and hold the 126 spare flops, so their
+order and lengths (588 stages on the longest core chain) come from the
+base's routed netlist; the spare flops shift like any other stage and
+capture a constant zero. The spare cells are idle: their inputs are on tie
+cells and their outputs open.
+
+The base's mean clock arrivals are given in the following table.
+
+=====  ========  ========  ========
+Clock  SS (ps)   TT (ps)   FF (ps)
+=====  ========  ========  ========
+clk    197.4     147.1     119.4
+pclk   92.6      69.0      55.8
+=====  ========  ========  ========
+
+With these arrivals the models meet every budget in the base's check of the
+views, against 830 ps on ``clk``. The tightest input setup at SS is
+``tap_ready`` on the 407 ps budget (726.2 of 830 ps), then the pass-through
+and scan inputs on the 452 ps budget (682.3); the tightest input hold at FF
+is ``pt_in_data[225]`` (100.0 ps of hold against 111.4 ps, the arrival less
+the 8 ps uncertainty).

@@ -855,3 +855,262 @@ The power leaves out glitch power, as in releases 1.0 and 1.1. Of the
 27,547 compare points of the final netlist against the RTL, 447 rest on 64
 random runs of 20,000 cycles, in the same four arithmetic units as before
 (778 in release 1.1); the others were proved.
+
+14. Release 1.3: spare cells for metal-only changes
+===================================================
+
+Release 1.3 is the 112G grade (section 13) laid out again with groups of
+spare cells spread over its standard-cell area, so that a later change of
+control or read-path logic can be made in the metal layers alone. Its
+function, targets, outline, pins and macro places are the grade's, and its
+LEF equals release 1.0's. It is called the base here, since the metal-only
+change itself is a later release. Releases 1.0, 1.1 and 1.2 are built as
+before, and ``make signoff`` checks that their routed DEFs equal the
+recorded ones.
+
+14.1 Targets
+------------
+
+The grade's targets hold under its locked limits (section 13.1, signoff/
+genk_ae_112g.limits.toml): release 1.1's function, ``clk`` at 0.857 ns closed
+at SS, TT and FF, the specification's port budgets, static drop within 2%,
+SLVT at most 28% of cells, the 2,698 slice registers within 2 um of their
+sites, 16 chains that flush, the throughput figures, and the die, pins and
+macro places of release 1.0. The base adds these:
+
+- Spares as planned below: about 50 to 60 groups placed by region, none
+  under a macro or its halo, on a slice register's site or in a keep-out.
+- Reach: every standard cell within about 15 um of a group.
+- Capacity: for every unit, the groups within 40 um of its placed cells hold
+  at least 9 flops and 71 gates, the size of release 1.1's change, taken as
+  the example of a small change.
+- Utilization at the floorplan, the spares included, inside the band of 54%
+  with 1% either way.
+
+14.2 The group
+--------------
+
+Each group holds what a small change of control logic takes, all LVT and
+none of them a cell that the flow bars. Combinational spares have every
+input on the group's own tie cells (the NAND and AOI inputs on the tie-high
+cell, all others on the tie-low cell), their output open, and are
+dont_touch, as are the tie cells and their nets, so that no repair sizes,
+removes or reuses them. The spare flops are SDFHx1, the design's scan flop
+type, which has no reset. They take the core clock port's net as ordinary
+sinks of the tree, which stops at a dont_touch flop, so they are left free
+of dont_touch. Their data input is on the tie-low cell and their scan
+enable on ``scan_en``.
+
+==========  =====  =========  ==========
+Cell        Count  Width, um  Area, um2
+==========  =====  =========  ==========
+INVx1       2      0.162      0.087
+BUFx2       2      0.270      0.146
+NAND2x1     2      0.324      0.175
+NOR2x1      2      0.324      0.175
+XOR2x2      1      0.594      0.160
+AOI22x1     1      0.540      0.146
+OAI22x1     1      0.540      0.146
+SDFHx1      2      1.350      0.729
+TIEHIx1     1      0.162      0.044
+TIELOx1     1      0.162      0.044
+Group       15     6.858      1.852
+==========  =====  =========  ==========
+
+The group stands in two rows of 0.27 um, 3.456 um wide: the two flops with
+the tie-low cell and the XOR in the upper row, the other cells in the lower.
+That fits the narrowest channel's rows (4.1 um).
+
+14.3 Spread by region
+---------------------
+
+One lattice cannot reach all three memory channels (review finding S1), so
+the groups are placed by region. flow/spare_groups.tcl finds the rows, the
+macros and their halos (the gap between each macro and the rows cut around
+it, 2.0 to 2.3 um), the slice registers (the fixed sequential cells that the
+slice placement put on their sites) and the placement blockages in the
+database, and derives the regions: the memory region is the macros that
+begin in the core's west half, its channels are the gaps between their
+merged x spans, the capture strip lies under them and the read strip over
+them, and the analysis region is the rest of the core east of them. In each
+region the targets are spread evenly, at most ``SPARE_PITCH`` (20 um) apart,
+and each group takes the free place on two adjacent rows nearest its target,
+no farther than half a pitch in x and in y.
+
+==========  ======================  ======  ==================  ===========
+Region      Extent (um)             Groups  Spacing             Layout
+==========  ======================  ======  ==================  ===========
+Channel A   x 19.8 to 26.8          5       17.7 um in y        column on
+                                                                its centre
+Channel B   x 64.3 to 71.2          5       17.7 um in y        column on
+                                                                its centre
+Channel C   x 100.4 to 104.4        5       17.7 um in y        column on
+                                                                its centre
+Capture     y 1.1 to 15.1,          6       19.3 um in x        row at y 7.8
+strip       x 1.1 to 116.8
+Read strip  y 103.7 to 113.7,       6       19.3 um in x        row at y 108.3
+            x 1.1 to 116.8
+Analysis    x 116.8 to 226.2        36      18.2 um in x,       grid
+region                                      18.8 um in y
+All                                 63                          116.7 um2
+==========  ======================  ======  ==================  ===========
+
+The settings add keep-clear boxes (``SPARE_AVOID``) around the congested
+spots of the grade's placement and global routes, so that a later change
+finds routing room near each group: the pass-through inputs crossing
+channel B's south end near x 61 um and y 23 um, the mouth of channel B, the
+column lattice near x 200 um, and the strip between the last column and the
+coefficient store (x 209.5 to 216 um). Channel B's lowest group therefore
+stands 1.9 um north of its target, still inside the channel. The two grid
+targets over the coefficient store take the nearest free place west of the
+strip (x 206.0 um), 9.3 um from their targets, and the grid target beside
+the lattice's congested part moves 2.6 um west. Every other group lies
+within 1.8 um of its target. The floorplan's utilization rises from the
+grade's 54.27% to 54.73% with the spares counted (review finding S4).
+
+14.4 Insertion
+--------------
+
+The groups are created by flow/spare_groups.tcl in the step after global
+placement, which the layout settings name in ``SPARE_GROUPS_TCL`` (unset in
+flow/config.mk, so releases 1.0 to 1.2 have none). The stitching step
+sources it ahead of collecting the scan flops, so the spare flops join the
+chains by place like any other scan flop, and the reordering by clock leaf
+after the tree keeps them there (review finding S3). The groups are placed
+FIRM (FIXED in the DEF), so that legalization and every repair place
+around them. The script writes the group report, spare_groups.txt, with
+each group's region and site, which the spare check holds the layout to, and
+both chain reports count the spare flops.
+
+The base's build (spare/spare.mk, spare/config.mk) differs from the grade's
+only in these items:
+
+==  ====================  =====================================================
+#   Item                  The base
+==  ====================  =====================================================
+1   Build folder          build/spare, run by spare/spare.mk with the
+                          Makefile's own stages on the grade's sources, design
+                          file and constraints
+2   Layout settings       spare/config.mk: the spare script, its pitch and
+                          keep-clear boxes, and a hold margin of 15 ps (the
+                          grade's 12); everything else is grade/config.mk and
+                          flow/config.mk
+3   Spare groups          63 groups after global placement, ahead of the
+                          stitching (section 14.3)
+4   Checks                the spare check (scripts/check_spares.py) in the own
+                          checks and, on the placed layout, in CI; the
+                          utilization check counting the spares
+5   Sign-off              signoff/genk_ae_112g_spare.toml: the grade's limits,
+                          design file and modes, the base's files, the grade's
+                          faults on the base, and nine faults of the spare and
+                          utilization checks
+==  ====================  =====================================================
+
+14.5 Closure, clock tree and hold
+---------------------------------
+
+Closure is the grade's: synthesis with LVT only (35,927 cells, the grade's
+netlist), the SLVT swap of failing paths after the tree and on the global
+routes, then sizing. Four layouts were run (runs/spare_base.rst); the
+fourth, run spare_4, is the base, and run spare_record is its whole
+sign-off that wrote its record. Its figures beside the grade's are given
+in the following table (the flow's own up to global routing, sign-off's
+after; the grade's from runs grade_first and grade_record).
+
+=======================================  ===================  ===================
+Figure                                   Grade (grade_first)  Base (spare_4)
+=======================================  ===================  ===================
+Setup WNS at placement, SS               +18.5 ps             +17.7 ps
+After the tree, before and after swap    -113.7, -67.4 ps     -128.2, -49.2 ps
+Cells swapped after the tree             3,556                2,940
+After the tree, sizing and hold, SS      +21.6 ps             +15.2 ps
+SLVT cells after the tree                1,671                944
+Global routes, after the swap            +24.1 ps             +20.7 ps
+SLVT cells in the routed block           939 (2.2%)           329 (0.8%)
+Scan links on one leaf, across leaves    8,300, 461           8,423, 464
+SRAM clocks ahead of the register        37 to 87 ps,         32 to 70 ps,
+mean, SS and FF                          24 to 55 ps          21 to 43 ps
+Hold cells after the tree, on the        1,156, 1,455         1,495, 862
+global routes
+Register mean clock arrival, SS          250.1 ps             227.6 ps
+Sign-off setup, func, SS, TT, FF         +34.5, +162.1,       +36.7, +178.4,
+                                         +222.6 ps            +237.5 ps
+Sign-off hold, FF                        +8.2 ps              +6.6 ps
+Sign-off setup, shift, SS                +537.7 ps            +557.8 ps
+Static drop, VDD and VSS                 1.54% and 1.57%      1.51% and 1.57%
+Power at TT, workload at 857 ps          66.16 mW             66.40 mW
+Logic cells, routed                      42,336               42,674
+Utilization at the floorplan             54.27%               54.73%, spares
+                                                              included
+=======================================  ===================  ===================
+
+The spare flops add 126 sinks to the core clock tree, beside 8,777 scan
+flops and the other sinks; each spare flop is 6 to 8 cells from the
+``clk`` port, through buffers only. The hold plan was derived again on the
+base's tree by the same scripts: scan order by clock leaf, and each SRAM
+clock on its own buffer from the tree net that brings it closest to 70 ps
+before its earliest driving register at SS. Hold repair aims at 15 ps, 3 ps
+above the grade's, because on the base's first layout (run spare_1) sign-off
+read the pass-through inputs' hold at FF 7.1 ps below the flow's aim of
+12 ps.
+
+14.6 Reach and capacity on the routed layout
+--------------------------------------------
+
+The spare check (``make spare-check``, scripts/check_spares.py) measured on
+the routed base (run spare_4): every one of the 41,729 standard cells other
+than taps, fill and the spares lies within 12.2 um of a group. For every
+unit, the groups within 40 um of its placed cells are given in the following
+table, against the 9 flops and 71 gates of the example change (7 groups).
+
+=====================  ======  ======  =====  =====
+Unit                   Cells   Groups  Flops  Gates
+=====================  ======  ======  =====  =====
+Reset synchronizers    30      13      26     143
+APB bridge             470     21      42     231
+Register file          1,885   29      58     319
+Tap port               45      26      52     286
+Coefficient store      349     40      80     440
+Update                 796     33      66     363
+Metric                 1,715   31      62     341
+Timing correlator      1,297   31      62     341
+Capture                922     44      88     484
+Correlator array       18,259  45      90     495
+Pass-through           1,552   45      90     495
+Error generator        4,111   53      106    583
+Reader                 3,535   62      124    682
+=====================  ======  ======  =====  =====
+
+The least served are the reset synchronizers and the APB bridge at the north
+edge, with 13 and 21 groups, so a change the size of release 1.1's fits there
+with room to spare (review finding S2).
+
+14.7 A later metal-only change
+------------------------------
+
+A metal-only change keeps every cell, filler and decap cell where it is and
+changes only wires and vias on M1 to M7. It may move a spare's inputs from its
+tie cells to signal nets and join its output to its loads, take a spare flop's
+data input from its tie-low cell and its output to the new logic (the flop is
+already clocked by the tree and on a chain, so the chain report and the scan
+shift check stay valid), and cut and rejoin signal nets of the design. It may
+not add, remove, move or resize any cell, and the supply straps on M8 and M9
+and their vias from M7 up stay as they are. A change that needs more than the
+groups within reach of its logic, or a new clock gate, needs new base layers.
+
+The change's sign-off configuration will carry a [frozen] table that holds
+the base layers to the base's routed DEF:
+
+::
+
+   [frozen]
+   start  = "build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
+   keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["V7", "M8", "V8", "M9"]
+   reason = "a metal-only change of the spare-cell base: every cell, filler
+             and decap cell stays in place, and the supply straps stay as
+             they are; only signal wires and vias on M1 to M7 change"
+
+The spare check will then need the list of the spares that the change took,
+since those have left their ties and open outputs; it has no such option
+yet.
