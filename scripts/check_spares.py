@@ -15,7 +15,9 @@ Reads the layout's DEF and the group report that the insertion step wrote
   open      every combinational spare's output drives nothing
   clock     each spare flop's clock traced through buffers and inverters
             only (no clock gate) to the core clock port
-  chain     each spare flop on a scan chain from scan_in to scan_out
+  chain     each spare flop on a scan chain from scan_in to scan_out, and
+            with --chains, the chain report counting every scan flop and
+            every spare flop
   reach     every standard cell within REACH um of a group
   capacity  for every unit, the groups within CAPACITY_RANGE um of its
             placed cells hold at least the flops and gates of the example
