@@ -75,3 +75,33 @@ All five            146      146          n/a                      0
 
 The five draws saw 146 of the grade's 276 windows (53%). The other 130
 windows are unchecked.
+
+4. The spare-cell base
+======================
+
+On the base's layout (runs spare_4 and spare_record, one routed DEF), run
+spare_record took the default draw, and four further draws ran with three
+threads each::
+
+   signoff run signoff/genk_ae_112g_spare.toml --only drc --seed N -j 3 --out build/signoff/spare_drc_seedN
+
+Each draw passed, with no marker beyond the classes that stock blocks break
+too, as listed in the following table (windows counted with
+scripts/drc_windows.py as above).
+
+==================  =======  ===========  =======================  ============
+Draw                Windows  New windows  Stock markers (classes)  Other markers
+==================  =======  ===========  =======================  ============
+Default (seed 0)    56       56           43,256 (14)              0
+Seed 2              56       32           45,021 (15)              0
+Seed 3              56       27           43,178 (14)              0
+Seed 4              56       16           40,091 (14)              0
+Seed 5              56       14           44,884 (14)              0
+All five            145      145          n/a                      0
+==================  =======  ===========  =======================  ============
+
+The five draws saw 145 of the base's 276 windows (53%). The other 131
+windows are unchecked. Seed 2's fifteenth class is GATE.S.1 (11 markers),
+which sign-off counts among the rules that stock blocks break too; all 11
+lie at x 78.0 um, y 103.4 to 103.7 um, among filler, decap and input delay
+cells just north of sample bank 3's halo, 8.9 um from the nearest spare group.
