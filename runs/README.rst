@@ -131,6 +131,8 @@ block's are sign-off's on extracted parasitics.
 - ``grade_first.rst``: the 112G grade's first layout at 857 ps, its flow
   figures by stage, the paths before and after each SLVT swap, its sign-off
   and record (run grade_record), own checks, views and leakage.
+- ``ci_spare.rst``: CI with the spare-cell base's checks in a third shell,
+  from a fresh clone in a bare environment.
 - ``spare_base.rst``: the four layouts of the spare-cell base and what each
   decided, its flow figures beside the grade's, its clock tree and hold
   plan, its sign-off and record (run spare_record), own checks, spare check
