@@ -51,8 +51,9 @@ within the 20 minutes that CI is given. The checks printed these lines:
    16 passed, 0 failed
 
 The base's four checks took 154 s together, beside release 1.0's 136 s of
-flow, proof, early and own checks and the grade's 150 s, so the third shell
-adds about 20 s to the run. The spare check on the placed base passed 15 of
+flow, proof, early and own checks and the grade's 150 s; the three sides
+run at the same time, so the third shell lengthens the run by no more than
+its own time over the longest other side's, a few seconds here. The spare check on the placed base passed 15 of
 15 items (every one of 38,227 standard cells within 12.1 um of a group).
 The machine was faster than that of run ci_grade, whose 12 checks took
 615 s.
