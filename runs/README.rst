@@ -47,6 +47,7 @@ spare_3 (j)                global      +21.5    0        +15.0    0.100 / 4    n
                            route
 spare_4 (j)                GDS         +36.7    0        +6.6     0.100 / 4    0 (e)  14,604    42,674
 spare_record (j)           GDS         +36.7    0        +6.6     0.100 / 4    0 (e)  14,604    42,674
+release_1_3 (j)            GDS         +36.7    0        +6.6     0.100 / 4    0 (e)  14,604    42,674
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -74,8 +75,8 @@ spare_record (j)           GDS         +36.7    0        +6.6     0.100 / 4    0
 (j) Release 1.3, the spare-cell base: the grade with 63 groups of spare
     cells, signed off with its own configuration (runs/spare_base.rst);
     spare_record is the sign-off of run spare_4's layout that wrote its
-    record. The global-route rows are the flow's own figures, with hold at
-    FF.
+    record, and release_1_3 the clean-checkout release run that repeated
+    it. The global-route rows are the flow's own figures, with hold at FF.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -131,6 +132,10 @@ block's are sign-off's on extracted parasitics.
 - ``grade_first.rst``: the 112G grade's first layout at 857 ps, its flow
   figures by stage, the paths before and after each SLVT swap, its sign-off
   and record (run grade_record), own checks, views and leakage.
+- ``release_1_3.rst``: ``make signoff`` under the release bars from a clean
+  checkout of commit 4fc85d0, which built releases 1.0, 1.1 and 1.2 and the
+  spare-cell base, compared the DEFs of 1.0, 1.1 and 1.2 with their records
+  and signed off all four, with the checks of this release seen to fail.
 - ``ci_spare.rst``: CI with the spare-cell base's checks in a third shell,
   from a fresh clone in a bare environment.
 - ``spare_base.rst``: the four layouts of the spare-cell base and what each
