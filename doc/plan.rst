@@ -1114,3 +1114,13 @@ the base layers to the base's routed DEF:
 The spare check will then need the list of the spares that the change took,
 since those have left their ties and open outputs; it has no such option
 yet.
+
+14.8 Release
+------------
+
+Release 1.3 is commit 4fc85d0. A clean-checkout ``make signoff`` of that
+commit under the release bars (run release_1_3, runs/release_1_3.rst, 56
+minutes) built all four layouts, found the routed DEFs of releases 1.0, 1.1
+and 1.2 equal to their recorded sums and the base's equal to run spare_4's,
+and signed off all four configurations with empty pending lists; the own
+checks, the spare check and the views checks passed on every layout.
