@@ -96,7 +96,37 @@ adjusted capacity by one track each (at x 67 um in the mouth of channel B, x
 strip, where the grade has one too), none next to a group, and the detailed
 router ended with no violation.
 
-3. Clock tree and hold plan of the base
+3. Paths of run spare_4
+=======================
+
+The worst setup paths at SS of run spare_4, before and after each SLVT swap
+(flow/slvt_swap.tcl, slvt_swap_cts_before.rpt to slvt_swap_grt_after.rpt),
+are given in the following table.
+
+=================  =======  =====================================================
+Step               WNS ps   Worst path
+=================  =======  =====================================================
+Tree, before swap  -128.2   correlator group 4's ``e_q[57]`` to column 26's
+                            ``sum_q[13]`` (the column adder tree)
+Tree, after swap   -49.2    the error generator's ``s3_dec_q[13]`` to
+                            ``scan_out[6]``; then group 4 to column 24 (-33.1)
+Routes, before     +17.5    group 3's ``level_q[3]`` to column 22's ``sum_q[13]``
+swap
+Routes, after      +20.7    ``u_corr.sum_first_q[3]`` to column 21's
+swap                        ``snap_q[23]``
+Sign-off, SS       +36.7    column 29's ``sum_q[0]`` to its ``snap_q[23]``
+=================  =======  =====================================================
+
+These are the grade's kinds of path (runs/grade_first.rst, section 3): the
+column adder trees, the scan outputs and the column snapshots. No spare cell
+is on any path of these reports: the combinational spares have constant
+inputs and open outputs, and a spare flop's data input is tied. The spare
+flops' shift links are timed like any other: in the flow's final report the
+worst register-to-register hold path at FF is a spare flop's link,
+``spare_analysis_12_flop1`` to column 0's ``sum_q[8]`` scan input, at
++13.2 ps; sign-off's worst hold is on a pass-through input (+6.6 ps).
+
+4. Clock tree and hold plan of the base
 =======================================
 
 The reports of the tree step (cts_scan_links.txt, cts_sram_clock.txt) of
@@ -117,9 +147,9 @@ Spare flops on the tree                 126, 6 to 8 cells    none
 The spare flops take 126 of the tree's sinks and are on 10 of the 15 core
 chains. Decision bank 3's clock is 32.2 ps ahead of the register mean at SS,
 5 ps less than the grade's least; in sign-off its inputs keep their hold
-(the worst hold is on a pass-through input, section 4).
+(the worst hold is on a pass-through input, section 5).
 
-4. Sign-off of the base
+5. Sign-off of the base
 =======================
 
 Run spare_4's whole sign-off printed these lines among others:
@@ -137,7 +167,7 @@ Run spare_4's whole sign-off printed these lines among others:
      antenna, rebuilt, levels
 
 It failed only ``record``, since runs/signoff.csv had no row for the
-configuration yet; run spare_record wrote the rows (section 5). Figures of
+configuration yet; run spare_record wrote the rows (section 6). Figures of
 run spare_4 by item:
 
 =================================  ==========================================
@@ -177,7 +207,7 @@ Run spare_1's sign-off, on its own layout, gave setup +34.8 / +196.6 /
 1.79% / 1.61%, 66.79 mW, 12 of 12 faults (the chain-report fault came
 later), and failed only ``record``.
 
-5. Record, own checks and views
+6. Record, own checks and views
 ===============================
 
 Run spare_record, a whole sign-off of run spare_4's layout with
