@@ -57,3 +57,11 @@ its own time over the longest other side's, a few seconds here. The spare check 
 15 items (every one of 38,227 standard cells within 12.1 um of a group).
 The machine was faster than that of run ci_grade, whose 12 checks took
 615 s.
+
+3. Again after the release
+==========================
+
+Run ci_spare_2 is the same on a fresh clone of commit 3050c5b, after the
+release run and its records (documents only since commit e3ddfdc): "16
+passed, 0 failed" and status 0 in 375 s (6 min 15 s), each check within a
+few seconds of run ci_spare's.
