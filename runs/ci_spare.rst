@@ -63,5 +63,6 @@ The machine was faster than that of run ci_grade, whose 12 checks took
 
 Run ci_spare_2 is the same on a fresh clone of commit 3050c5b, after the
 release run and its records (documents only since commit e3ddfdc): "16
-passed, 0 failed" and status 0 in 375 s (6 min 15 s), each check within a
-few seconds of run ci_spare's.
+passed, 0 failed" and status 0 in 375 s (6 min 15 s); no check took
+longer than in run ci_spare (the sign-off function checks took 105 and
+117 s, against 125 and 139 s there).
