@@ -1002,8 +1002,8 @@ only in these items:
                           utilization check counting the spares
 5   Sign-off              signoff/genk_ae_112g_spare.toml: the grade's limits,
                           design file and modes, the base's files, the grade's
-                          faults on the base, and nine faults of the spare and
-                          utilization checks
+                          faults on the base, and eleven faults of the spare
+                          and utilization checks
 ==  ====================  =====================================================
 
 14.5 Closure, clock tree and hold

@@ -240,6 +240,13 @@ signal net (open outputs), a spare flop's clock from behind a clock gate
 column register's site (sites), the grade's chain report (chain report), and
 the spare cells four times as many (utilization, 56.11%).
 
+After the release run, two faults were added for the items that no damage
+had failed yet: a NAND spare resized to NAND2x2 (planned masters) and an
+XOR spare left PLACED (fixed). ``signoff run
+signoff/genk_ae_112g_spare.toml --only faults -j 8 --out
+build/signoff/spare_faults`` on run spare_4's layout (run spare_faults)
+caught 15 of 15.
+
 The first spare check on run spare_1's routed layout failed its chain item:
 the chain trace stopped at inverter pairs that repair had put on flop
 outputs, in 9 of 16 chains; the grade's routed layout showed the same. The

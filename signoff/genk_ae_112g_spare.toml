@@ -211,6 +211,24 @@ says    = "MISS  no group under a macro"
 needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
            "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
 
+# one NAND spare resized to NAND2x2
+[[fault]]
+name    = "spare_resized"
+build   = "python3 tests/faults/damage.py spares resize build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
+says    = "MISS  every spare of its planned master"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
+
+# one XOR spare left PLACED instead of FIXED
+[[fault]]
+name    = "spare_not_fixed"
+build   = "python3 tests/faults/damage.py spares unfix build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"
+says    = "MISS  every spare fixed"
+needs   = ["build/spare/genk_ae/results/asap7/genk_ae/base/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt"]
+
 # The spare check must read the base's own chain report, which counts every
 # scan flop and the spare flops: the grade's report counts neither
 [[fault]]

@@ -299,6 +299,23 @@ def spare_damage(args):
                                                                 int(m.group(3)) - origin[1] + y, m.group(4)),
                                       lines[number], count=1)
         print("moved group %s (%d cells) onto the site of %s" % (first_group, len(members), plain(site[0])))
+    elif args.how == "resize":
+        # one spare to a larger size of the same function
+        inst = first_group + "_nand0"
+        master, number = masters[inst]
+        bigger = master.replace("NAND2x1_", "NAND2x2_")
+        if bigger == master:
+            fail("%s is not a NAND2x1" % inst)
+        lines[number] = lines[number].replace(" %s " % master, " %s " % bigger, 1)
+        print("%s resized from %s to %s" % (inst, master, bigger))
+    elif args.how == "unfix":
+        # one spare left movable
+        inst = first_group + "_xor"
+        number = masters[inst][1]
+        if "+ FIXED" not in lines[number]:
+            fail("%s is not FIXED" % inst)
+        lines[number] = lines[number].replace("+ FIXED", "+ PLACED", 1)
+        print("%s placed, no longer fixed" % inst)
     elif args.how == "inflate":
         # copies of every spare cell, as if the groups were several times larger
         extra = []
@@ -340,7 +357,7 @@ def main():
 
     command = commands.add_parser("spares", help=spare_damage.__doc__)
     command.add_argument("how", choices=["drop-region", "input-on-signal", "output-on-signal", "gated-clock",
-                                         "off-chain", "onto-slice-site", "inflate"])
+                                         "off-chain", "onto-slice-site", "resize", "unfix", "inflate"])
     command.add_argument("def_path")
     command.add_argument("--region", default="chB", help="for drop-region: chA, chB, chC, capture, read, analysis")
     command.add_argument("--sites", help="for onto-slice-site: slice-placement sites")
