@@ -254,3 +254,11 @@ trace now passes inverters too (commit c1b7f6b); the scan shift simulation
 judges the polarity.
 
 The routed DEF of run spare_4 begins with the SHA-256 sum bae825f3dab704fe.
+Its whole sum, which the metal-only change of release 1.4 checks before it
+applies its connection table, is given in this table:
+
+=============================  ================================================================
+File                           SHA-256
+=============================  ================================================================
+base routed DEF (run spare_4)  bae825f3dab704fe0719b58e001ee0eaf4cf875afdb1bb9b33339a02e3a3c87e
+=============================  ================================================================
