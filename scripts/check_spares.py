@@ -22,6 +22,10 @@ Reads the layout's DEF and the group report that the insertion step wrote
   capacity  for every unit, the groups within CAPACITY_RANGE um of its
             placed cells hold at least the flops and gates of the example
             change
+With --used, the list of spares that a metal-only change takes, each used
+spare is held to its own planned site, master and fixed placement, is free
+of the tied and open items (a used flop stays on its clock and chain), and
+reach and capacity count only the flops and gates left unused.
 Any item that can't be judged fails."""
 
 import argparse
@@ -58,6 +62,8 @@ GROUP = {
 }
 FLOPS = ("flop0", "flop1")
 TIES = ("tie_hi", "tie_lo")
+GROUP_ROWS = (("inv0", "inv1", "buf0", "buf1", "tie_hi", "nand0", "nand1", "nor0", "nor1", "aoi", "oai"),
+              ("flop0", "tie_lo", "xor", "flop1"))
 GROUP_AREA_PLAN = 1.85            # um2, the plan's figure for one group
 
 # The plan's bars
@@ -89,6 +95,37 @@ def read_plan(path):
     return plan
 
 
+def read_used(path):
+    """Names of a used list, '#' comments and blank lines left out."""
+    names = []
+    with open(path) as listing:
+        for line in listing:
+            name = line.split("#", 1)[0].strip()
+            if name:
+                names.append(name)
+    return names
+
+
+def planned_sites(plan, sizes):
+    """Lower-left corner (um) of every planned cell, as the insertion step
+    lays a group out: rows from the group's corner up, cells west to east."""
+    sites = {}
+    for group, (_, gx, gy) in plan.items():
+        y = gy
+        for roles in GROUP_ROWS:
+            x = gx
+            for role in roles:
+                width, height = sizes[GROUP[role][0] + FLAVOUR]
+                sites["%s_%s" % (group, role)] = (x, y)
+                x += width
+            y += height
+    return sites
+
+
+def box_around(boxes):
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
 def box_distance(px, py, box):
     x0, y0, x1, y1 = box
     dx = max(x0 - px, 0.0, px - x1)
@@ -110,9 +147,10 @@ def main():
     parser.add_argument("--chains", help="the stitching's chain report, which must count every scan flop and the "
                         "spare flops")
     parser.add_argument("--figures", help="file for the reach and capacity figures of every unit")
+    parser.add_argument("--used", help="spare cells that a metal-only change uses, one name a line")
     args = parser.parse_args()
 
-    for path in (args.def_path, args.groups, args.sites):
+    for path in (args.def_path, args.groups, args.sites) + ((args.used,) if args.used else ()):
         if not os.path.isfile(path):
             print("MISS  no file %s" % path)
             return 1
@@ -138,8 +176,19 @@ def main():
             expected["%s_%s" % (group, role)] = (group, role)
     plain_names = {floorplan.plain(name): name for name in spares}
     stray = sorted(set(plain_names) - set(expected))
+
+    # ---- used list --------------------------------------------------------
+    used = set()
+    if args.used:
+        listed = read_used(args.used)
+        unknown = sorted({name for name in listed if name not in expected})
+        repeated = sorted(name for name, count in Counter(listed).items() if count > 1)
+        used = {name for name in listed if name in expected}
+        used_groups = {expected[name][0] for name in used}
+        print("read %s (%d used spares in %d groups)" % (args.used, len(used), len(used_groups)))
     missing, wrong_master, unfixed, off_site = [], [], [], []
     boxes = {}
+    cell_boxes = defaultdict(list)
     area = 0.0
     for group, (region, gx, gy) in sorted(plan.items()):
         cells = []
@@ -156,14 +205,20 @@ def main():
                 unfixed.append(floorplan.plain(name))
                 continue
             cells.append(floorplan.box_of(location, sizes[placed_master]))
+            cell_boxes[group].append((role, cells[-1]))
             area += sizes[placed_master][0] * sizes[placed_master][1]
         if not cells:
             continue
-        box = (min(c[0] for c in cells), min(c[1] for c in cells), max(c[2] for c in cells), max(c[3] for c in cells))
+        box = box_around(cells)
         boxes[group] = box
         if abs(box[0] - gx) > 0.001 or abs(box[1] - gy) > 0.001 or box[3] - box[1] > 0.541:
             off_site.append("%s at (%.3f, %.3f), planned (%.3f, %.3f)" % (group, box[0], box[1], gx, gy))
     checks.expect(len(plan) > 0, "groups planned: %d" % len(plan))
+    if args.used:
+        checks.expect(not unknown and not repeated,
+                      "used list names %d planned spare cells in %d groups (%d not planned: %s; %d repeated: %s)"
+                      % (len(used), len(used_groups), len(unknown), ", ".join(unknown[:3]) or "none",
+                         len(repeated), ", ".join(repeated[:3]) or "none"))
     checks.expect(not missing and not stray, "every planned cell present and no spare outside a group "
                   "(%d missing: %s; %d stray: %s)" % (len(missing), ", ".join(missing[:3]) or "none",
                                                        len(stray), ", ".join(stray[:3]) or "none"))
@@ -172,6 +227,33 @@ def main():
     checks.expect(not unfixed, "every spare fixed (%d not: %s)" % (len(unfixed), ", ".join(unfixed[:3]) or "none"))
     checks.expect(not off_site, "every group at its planned site in two rows (%d off: %s)"
                   % (len(off_site), "; ".join(off_site[:3]) or "none"))
+
+    # A used spare keeps exactly the corner that the insertion step gave it,
+    # since a group's outline alone misses a cell moved inside it.
+    if args.used:
+        slots = planned_sites(plan, sizes)
+        astray = []
+        for spare in sorted(used):
+            name = plain_names.get(spare)
+            if name is None:
+                astray.append("%s missing" % spare)
+                continue
+            placed_master, location = design.components[name]
+            faults = []
+            if placed_master != GROUP[expected[spare][1]][0] + FLAVOUR:
+                faults.append(placed_master)
+            if location is None:
+                faults.append("unplaced")
+            else:
+                if location[3] != "FIXED":
+                    faults.append(location[3])
+                x, y = slots[spare]
+                if abs(location[0] - x) > 0.0005 or abs(location[1] - y) > 0.0005:
+                    faults.append("at (%.3f, %.3f), planned (%.3f, %.3f)" % (location[0], location[1], x, y))
+            if faults:
+                astray.append("%s %s" % (spare, ", ".join(faults)))
+        checks.expect(not astray, "every used spare at its planned site, of its planned master and fixed "
+                      "(%d used; %d not: %s)" % (len(used), len(astray), "; ".join(astray[:3]) or "none"))
     plan_area = len(plan) * GROUP_AREA_PLAN
     checks.expect(abs(area - plan_area) <= 0.01 * plan_area + 0.01,
                   "spare area %.3f um2 for %d groups (plan %.2f um2 a group)" % (area, len(plan), GROUP_AREA_PLAN))
@@ -219,11 +301,13 @@ def main():
             drivers = [(inst, pin) for inst, pin in design.nets[net] if inst != name
                        and (inst == "PIN" or pin in ("Y", "Q", "QN", "H", "L"))]
             loads = [floorplan.plain(inst) for inst, pin in design.nets[net] if inst != name]
+            if "%s_%s" % (group, tie) in used:
+                loads = []
             if drivers or any(not load.startswith(group + "_") for load in loads):
                 tie_fail.append("%s net %s reaches beyond its group" % (tie, net))
         for role, (master, inputs, output) in GROUP.items():
             name = plain_names.get("%s_%s" % (group, role))
-            if name is None or role in TIES:
+            if name is None or role in TIES or "%s_%s" % (group, role) in used:
                 continue
             for pin in inputs:
                 net = net_of.get((name, pin))
@@ -233,12 +317,23 @@ def main():
                 net = net_of.get((name, output))
                 if net is not None and len(design.nets[net]) > 1:
                     open_fail.append("%s_%s/%s drives %s" % (group, role, output, net))
-    checks.expect(not tie_fail, "each group's tie cells drive only its own spares (%d not: %s)"
-                  % (len(tie_fail), "; ".join(tie_fail[:3]) or "none"))
-    checks.expect(not untied, "every spare input tied to its group's tie cells, flops' D included (%d not: %s)"
-                  % (len(untied), "; ".join(untied[:3]) or "none"))
-    checks.expect(not open_fail, "every combinational spare's output open (%d not: %s)"
-                  % (len(open_fail), "; ".join(open_fail[:3]) or "none"))
+    if args.used:
+        used_ties = sum(1 for name in used if expected[name][1] in TIES)
+        checks.expect(not tie_fail, "each group's unused tie cells drive only its own spares, and no tie net has "
+                      "another driver (tie cells used: %d; %d not: %s)"
+                      % (used_ties, len(tie_fail), "; ".join(tie_fail[:3]) or "none"))
+        checks.expect(not untied, "every unused spare input tied to its group's tie cells, flops' D included "
+                      "(used and exempt: %d; %d not: %s)"
+                      % (len(used) - used_ties, len(untied), "; ".join(untied[:3]) or "none"))
+        checks.expect(not open_fail, "every unused combinational spare's output open (%d not: %s)"
+                      % (len(open_fail), "; ".join(open_fail[:3]) or "none"))
+    else:
+        checks.expect(not tie_fail, "each group's tie cells drive only its own spares (%d not: %s)"
+                      % (len(tie_fail), "; ".join(tie_fail[:3]) or "none"))
+        checks.expect(not untied, "every spare input tied to its group's tie cells, flops' D included (%d not: %s)"
+                      % (len(untied), "; ".join(untied[:3]) or "none"))
+        checks.expect(not open_fail, "every combinational spare's output open (%d not: %s)"
+                      % (len(open_fail), "; ".join(open_fail[:3]) or "none"))
 
     # ---- spare flops: core clock tree and scan chains ---------------------
     driver_of = {}
@@ -317,7 +412,20 @@ def main():
             continue
         x0, y0, x1, y1 = floorplan.box_of(location, sizes[master])
         centres[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
-    group_boxes = sorted(boxes.items())
+    # Without a used list every group counts whole. With one, a group counts
+    # by the flops and gates it has left, and reaches from their outline.
+    left = {group: (len(FLOPS), len(GROUP) - len(FLOPS) - len(TIES)) for group in boxes}
+    reach_boxes = boxes
+    if args.used:
+        reach_boxes = {}
+        for group, cells in cell_boxes.items():
+            kept = [box for role, box in cells if role not in TIES and "%s_%s" % (group, role) not in used]
+            if kept:
+                reach_boxes[group] = box_around(kept)
+            spent = Counter("flops" if expected[name][1] in FLOPS else "gates"
+                            for name in used if expected[name][0] == group and expected[name][1] not in TIES)
+            left[group] = (len(FLOPS) - spent["flops"], len(GROUP) - len(FLOPS) - len(TIES) - spent["gates"])
+    group_boxes = sorted(reach_boxes.items())
     far = []
     worst = (0.0, None)
     for name, (cx, cy) in centres.items():
@@ -328,8 +436,9 @@ def main():
             far.append((nearest, name))
     far.sort(reverse=True)
     checks.expect(centres and group_boxes and not far,
-                  "every standard cell within %.0f um of a group (%d cells, farthest %.1f um: %s; %d beyond)"
-                  % (REACH, len(centres), worst[0], floorplan.plain(worst[1] or "none"), len(far)))
+                  "every standard cell within %.0f um of a group%s (%d cells, farthest %.1f um: %s; %d beyond)"
+                  % (REACH, "'s unused flops and gates" if args.used else "", len(centres), worst[0],
+                     floorplan.plain(worst[1] or "none"), len(far)))
 
     by_unit = defaultdict(list)
     for name, point in centres.items():
@@ -339,24 +448,31 @@ def main():
     short = []
     lines = []
     for unit, points in sorted(by_unit.items()):
-        near = 0
-        for _, box in group_boxes:
+        near, spare_flops, spare_gates = 0, 0, 0
+        for group, box in group_boxes:
             if any(box_distance(x, y, box) <= CAPACITY_RANGE for x, y in points):
                 near += 1
-        spare_flops, spare_gates = near * len(FLOPS), near * (len(GROUP) - len(FLOPS) - len(TIES))
+                spare_flops += left[group][0]
+                spare_gates += left[group][1]
         lines.append("%-14s %6d cells  %3d groups  %4d flops  %4d gates" % (unit, len(points), near, spare_flops,
                                                                             spare_gates))
         if spare_flops < CAPACITY_FLOPS or spare_gates < CAPACITY_GATES:
             short.append("%s (%d flops, %d gates)" % (unit, spare_flops, spare_gates))
+    left_over = ("spares left after the %d used in %s: groups with a flop or gate left, and their unused flops "
+                 "and gates, within %.0f um of each unit" % (len(used), args.used, CAPACITY_RANGE))
+    if args.used:
+        print(left_over)
     for line in lines:
         print("  " + line)
     checks.expect(by_unit and not short,
-                  "for all %d units, at least %d flops and %d gates within %.0f um (%d short: %s)"
-                  % (len(by_unit), CAPACITY_FLOPS, CAPACITY_GATES, CAPACITY_RANGE, len(short),
-                     "; ".join(short[:3]) or "none"))
+                  "for all %d units, at least %d flops and %d gates%s within %.0f um (%d short: %s)"
+                  % (len(by_unit), CAPACITY_FLOPS, CAPACITY_GATES, " left unused" if args.used else "",
+                     CAPACITY_RANGE, len(short), "; ".join(short[:3]) or "none"))
     if args.figures:
         with open(args.figures, "w") as figures:
             figures.write("# Written by scripts/check_spares.py from %s\n" % args.def_path)
+            if args.used:
+                figures.write("# %s; reach to the outline of each group's unused flops and gates\n" % left_over)
             figures.write("reach: %d cells, farthest %.2f um (%s)\n" % (len(centres), worst[0],
                                                                         floorplan.plain(worst[1] or "none")))
             for line in lines:

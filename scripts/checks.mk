@@ -116,10 +116,13 @@ reset-x: $(CELL_MODELS)
 utilization:
 	$(PYTHON) scripts/check_utilization.py --def $(FLOORPLAN_DEF) $(if $(SPARE_GROUPS),--spares $(CHECK_DEF))
 
+# A metal-only change names the spares it uses in SPARES_USED, one a line
+SPARES_USED ?=
+
 spares:
 	@test -n "$(SPARE_GROUPS)" || { echo "spares: no group report named"; exit 1; }
 	$(PYTHON) scripts/check_spares.py --def $(CHECK_DEF) --groups $(SPARE_GROUPS) --sites $(SLICE_SITES) \
-	  --chains $(SCAN_REPORT)
+	  --chains $(SCAN_REPORT)$(if $(SPARES_USED), --used $(SPARES_USED))
 
 slvt-share:
 	$(PYTHON) scripts/check_slvt.py $(CHECK_DEF) $(CHECK_NETLIST)

@@ -2,7 +2,8 @@
 # ---------------------------------------------------------------------------
 # damage.py : deliberate test bugs in built netlists and DEFs
 # ---------------------------------------------------------------------------
-"""Damages one built file in place, for the sign-off faults of the own checks."""
+"""Damages one built file in place, or the list of spares that a change
+uses, for the sign-off faults of the own checks."""
 
 import argparse
 import re
@@ -316,6 +317,8 @@ def spare_damage(args):
             fail("%s is not FIXED" % inst)
         lines[number] = lines[number].replace("+ FIXED", "+ PLACED", 1)
         print("%s placed, no longer fixed" % inst)
+    elif args.how.startswith("use"):
+        used_damage(args, lines, spans, masters, spares)
     elif args.how == "inflate":
         # copies of every spare cell, as if the groups were several times larger
         extra = []
@@ -329,6 +332,209 @@ def spare_damage(args):
                  for line in lines]
         print("added %d copies of spare cells" % len(extra))
     rewrite(args.def_path, lines)
+
+
+# ---------------------------------------------------------------------------
+# Spares that a metal-only change uses
+# ---------------------------------------------------------------------------
+
+USED_GROUPS = ("spare_analysis_25", "spare_analysis_26", "spare_analysis_31", "spare_analysis_32")
+LOGIC = ("AND", "OR", "NAND", "NOR", "XOR", "XNOR", "AO", "OA", "MAJ")
+LOCATION = re.compile(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
+RESIZED = {"INVx1": "INVx2", "BUFx2": "BUFx3", "NAND2x1": "NAND2x2", "NOR2x1": "NOR2x2", "XOR2x2": "XOR2x1",
+           "AOI22x1": "AOI22xp5", "OAI22x1": "OAI22xp5", "SDFHx1": "SDFHx2"}
+
+
+def net_pins(lines, span):
+    """Connections of every net by name, with the net's line range."""
+    nets = {}
+    name = pins = None
+    reading = False
+    for number in range(*span):
+        line = lines[number]
+        words = line.split()
+        if name is None and words[:1] == ["-"]:
+            name, first, pins, reading = words[1], number, [], True
+        if reading:
+            text = line.split(" + ")[0] if " + " in line else line
+            pins.extend(re.findall(r"\( (\S+) (\S+) \)", text))
+            reading = " + " not in line and not line.lstrip().startswith("+")
+        if name is not None and line.rstrip().endswith(";"):
+            nets[name] = (first, number, pins)
+            name = None
+    return nets
+
+
+def take_off(lines, nets, net, inst, pin):
+    pattern = re.compile(r"\( %s %s \) ?" % (re.escape(inst), re.escape(pin)))
+    first, last, pins = nets[net]
+    for number in range(first, last + 1):
+        if pattern.search(lines[number]):
+            lines[number] = pattern.sub("", lines[number], count=1)
+            pins.remove((inst, pin))
+            return
+    fail("no connection %s %s on %s" % (inst, pin, net))
+
+
+def put_on(lines, nets, net, inst, pin):
+    first, last, pins = nets[net]
+    lines[first] = lines[first].replace("- %s " % net, "- %s ( %s %s ) " % (net, inst, pin), 1)
+    pins.append((inst, pin))
+
+
+def read_list(path):
+    with open(path) as text:
+        names = [line.split("#", 1)[0].strip() for line in text]
+    names = [name for name in names if name]
+    if not names:
+        fail("no spare named in %s" % path)
+    return names
+
+
+def use_spares(lines, spans, masters, list_path):
+    """Wires spares of four analysis groups into the logic, as a metal-only
+    change would, and writes the list of the spares it used."""
+    nets = net_pins(lines, spans["NETS"])
+    net_of = {(inst, pin): net for net, (_, _, pins) in nets.items() for inst, pin in pins}
+    where = {}
+    for name, (master, number) in masters.items():
+        found = LOCATION.search(lines[number])
+        if found:
+            where[name] = (int(found.group(1)), int(found.group(2)))
+
+    # Nets that a logic cell drives, and the register data inputs on them.
+    # A spare output goes only to a register's D, so the change makes no loop.
+    driven, inputs = [], []
+    for net, (_, _, pins) in nets.items():
+        drivers = [inst for inst, pin in pins if pin == "Y" and inst in where and not inst.startswith(SPARE)
+                   and masters[inst][0].startswith(LOGIC)]
+        if not drivers or len(pins) < 2:
+            continue
+        driven.append((net, drivers[0]))
+        inputs.extend((net, inst, pin) for inst, pin in pins if pin == "D" and inst in where
+                      and not inst.startswith(SPARE) and masters[inst][0].startswith("SDFH"))
+
+    taken = set()
+
+    def nearest(group, count, candidates):
+        x, y = where[group + "_inv0"]
+        chosen = []
+        for candidate in sorted(candidates, key=lambda c: (abs(where[c[1]][0] - x) + abs(where[c[1]][1] - y), c)):
+            if candidate[0] not in taken and candidate[1] not in taken:
+                taken.update(candidate[:2])
+                chosen.append(candidate)
+                if len(chosen) == count:
+                    return chosen
+        fail("too few logic nets near %s" % group)
+
+    def signals(group, count):
+        return [net for net, _ in nearest(group, count, driven)]
+
+    def loads(group, count):
+        return [(inst, pin) for net, inst, pin in nearest(group, count, inputs)]
+
+    new_nets = []
+
+    def rewire(inst, pin, net):
+        take_off(lines, nets, net_of[(inst, pin)], inst, pin)
+        put_on(lines, nets, net, inst, pin)
+
+    def drive(inst, pin, sinks):
+        name = "eco_%s_%s" % (inst, pin)
+        for sink, sink_pin in sinks:
+            take_off(lines, nets, net_of[(sink, sink_pin)], sink, sink_pin)
+        new_nets.append("    - %s ( %s %s ) %s+ USE SIGNAL ;\n"
+                        % (name, inst, pin, "".join("( %s %s ) " % sink for sink in sinks)))
+
+    # AOI22 as a NOR of two signals: A2 and B2 stay on the tie-high cell
+    aoi = USED_GROUPS[0] + "_aoi"
+    for pin, net in zip(("A1", "B1"), signals(USED_GROUPS[0], 2)):
+        rewire(aoi, pin, net)
+    drive(aoi, "Y", loads(USED_GROUPS[0], 1))
+
+    # NAND2 and inverter as an AND2
+    nand, inverter = USED_GROUPS[1] + "_nand0", USED_GROUPS[1] + "_inv0"
+    for pin, net in zip(("A", "B"), signals(USED_GROUPS[1], 2)):
+        rewire(nand, pin, net)
+    drive(nand, "Y", [(inverter, "A")])
+    drive(inverter, "Y", loads(USED_GROUPS[1], 1))
+
+    # a flop with its D on logic and its output on a register beside the chain
+    flop = USED_GROUPS[2] + "_flop0"
+    rewire(flop, "D", signals(USED_GROUPS[2], 1)[0])
+    for inst, pin in loads(USED_GROUPS[2], 1):
+        rewire(inst, pin, net_of[(flop, "QN")])
+
+    # an XOR of two signals, and a tie-low cell that holds one more input low
+    xor, tie = USED_GROUPS[3] + "_xor", USED_GROUPS[3] + "_tie_lo"
+    for pin, net in zip(("A", "B"), signals(USED_GROUPS[3], 2)):
+        rewire(xor, pin, net)
+    sinks = loads(USED_GROUPS[3], 2)
+    drive(xor, "Y", sinks[:1])
+    rewire(*sinks[1], net_of[(tie, "L")])
+
+    end = spans["NETS"][1]
+    lines[end:end] = new_nets
+    lines[:] = [re.sub(r"^NETS (\d+) ;", lambda m: "NETS %d ;" % (int(m.group(1)) + len(new_nets)), line)
+                for line in lines]
+    used = [aoi, nand, inverter, flop, xor, tie]
+    with open(list_path, "w") as listing:
+        listing.write("# spares wired by damage.py spares use\n\n")
+        listing.writelines(name + "\n" for name in used)
+    print("wired %d spares of %s into the logic, %d new nets; list in %s"
+          % (len(used), ", ".join(USED_GROUPS), len(new_nets), list_path))
+
+
+def used_damage(args, lines, spans, masters, spares):
+    """Damage a layout or a used list whose spares a change takes."""
+    if args.list is None:
+        fail("%s needs --list" % args.how)
+    if args.how == "use":
+        use_spares(lines, spans, masters, args.list)
+        return
+    names = read_list(args.list)
+    first = names[0]
+    if first not in masters:
+        fail("%s of %s is not in the layout" % (first, args.list))
+    master, number = masters[first]
+
+    if args.how == "used-moved":
+        # one placement site east
+        step = next((int(line.split()[-3]) for line in lines[:spans["COMPONENTS"][0]] if line.startswith("ROW ")), None)
+        if step is None:
+            fail("no ROW line")
+        lines[number] = LOCATION.sub(lambda m: m.group(0).replace(m.group(1), str(int(m.group(1)) + step), 1),
+                                     lines[number], count=1)
+        print("%s moved %d units east" % (first, step))
+    elif args.how == "used-resized":
+        size = master.split("_ASAP7")[0]
+        if size not in RESIZED:
+            fail("no other size for %s" % master)
+        lines[number] = lines[number].replace(" %s " % master, " %s " % master.replace(size, RESIZED[size], 1), 1)
+        print("%s resized from %s to %s" % (first, size, RESIZED[size]))
+    elif args.how == "used-unfixed":
+        if "+ FIXED" not in lines[number]:
+            fail("%s is not FIXED" % first)
+        lines[number] = lines[number].replace("+ FIXED", "+ PLACED", 1)
+        print("%s placed, no longer fixed" % first)
+    elif args.how == "used-whole-groups":
+        prefix = "%s%s_" % (SPARE, args.region)
+        taken = [name for name in spares if name.startswith(prefix) and name not in names]
+        if not taken:
+            fail("no spare of region %s left to take" % args.region)
+        with open(args.list, "a") as listing:
+            listing.writelines(name + "\n" for name in taken)
+        print("%d spares of region %s added to %s" % (len(taken), args.region, args.list))
+    elif args.how == "used-forgotten":
+        with open(args.list, "w") as listing:
+            listing.write(first + "\n")
+        print("%s left out of %s" % (", ".join(names[1:]) or "nothing", args.list))
+    elif args.how == "used-unplanned":
+        # the first listed spare's role in a group a hundred past its own
+        other = re.sub(r"_(\d+)_", lambda m: "_%d_" % (int(m.group(1)) + 100), first, count=1)
+        with open(args.list, "a") as listing:
+            listing.write(other + "\n")
+        print("%s, in no planned group, added to %s" % (other, args.list))
 
 
 def main():
@@ -357,11 +563,15 @@ def main():
 
     command = commands.add_parser("spares", help=spare_damage.__doc__)
     command.add_argument("how", choices=["drop-region", "input-on-signal", "output-on-signal", "gated-clock",
-                                         "off-chain", "onto-slice-site", "resize", "unfix", "inflate"])
+                                         "off-chain", "onto-slice-site", "resize", "unfix", "inflate", "use",
+                                         "used-moved", "used-resized", "used-unfixed", "used-whole-groups",
+                                         "used-forgotten", "used-unplanned"])
     command.add_argument("def_path")
-    command.add_argument("--region", default="chB", help="for drop-region: chA, chB, chC, capture, read, analysis")
+    command.add_argument("--region", default="chB",
+                         help="for drop-region and used-whole-groups: chA, chB, chC, capture, read, analysis")
     command.add_argument("--sites", help="for onto-slice-site: slice-placement sites")
     command.add_argument("--copies", type=int, default=3, help="for inflate")
+    command.add_argument("--list", help="for use and used-*: the list of used spares, written by use")
     command.set_defaults(run=spare_damage)
 
     args = parser.parse_args()
