@@ -6,6 +6,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import struct
@@ -53,6 +54,31 @@ SITE_EDGE = (0, 0, 0)
 SITE_FILL = (40, 40, 40)
 PIN_MARK = (90, 90, 90)
 MARK = (230, 0, 230)
+MARK_EDGE = (90, 0, 90)
+RING_SCALE = 12
+HALO = 3
+
+# Wiring by metal, lowest first, and vias
+LAYER_COLOURS = {
+    "M1": (0, 0, 140),
+    "M2": (220, 0, 0),
+    "M3": (0, 150, 0),
+    "M4": (0, 110, 255),
+    "M5": (255, 140, 0),
+    "M6": (140, 0, 210),
+    "M7": (0, 170, 170),
+    "M8": (120, 70, 0),
+    "M9": (100, 100, 100),
+}
+VIA_MARK = (0, 0, 0)
+WIRE_PIXELS = 2
+VIA_PIXELS = 3
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+# Spare cells and the cells of a picture with wiring, lightened so that the
+# wiring stands out
+SPARE_CELL = (70, 70, 70)
+FADE = 0.55
 
 # Cells never drawn
 SKIPPED_MASTER = re.compile(r"FILLER|DECAP|FILLCELL", re.IGNORECASE)
@@ -80,9 +106,11 @@ def read_lefs(lef_dir):
     sizes = {}
     blocks = set()
     pins = defaultdict(list)
+    technology = {"widths": {}, "vias": {}}
     for path in paths:
         macro = block = layer = None
         skipped = False
+        outer = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -91,6 +119,7 @@ def read_lefs(lef_dir):
                 if words[0] == "MACRO" and len(words) >= 2:
                     macro, block = words[1], False
                 elif macro is None:
+                    outer = read_technology(words, outer, technology)
                     continue
                 elif words[0] == "CLASS":
                     block = words[1] == "BLOCK"
@@ -111,14 +140,42 @@ def read_lefs(lef_dir):
                     pins[macro].append(tuple(numbers))
                 elif words[0] == "END" and len(words) == 2 and words[1] == macro:
                     macro = None
-    return sizes, blocks, pins
+    metals = technology["widths"]
+    technology["vias"] = {name: [layer for layer in layers if layer in metals]
+                          for name, layers in technology["vias"].items()}
+    return sizes, blocks, pins, technology
 
 
-def read_def(path):
-    design = {"rows": [], "components": {}, "pins": [], "nets": []}
+def read_technology(words, outer, technology):
+    """Routing layer widths and via layers, one top-level LEF line at a time.
+    outer is the open statement (keyword, name, routing) or None."""
+    if outer is None:
+        if words[0] in ("LAYER", "VIA", "VIARULE", "SITE") and len(words) >= 2:
+            if words[0] == "VIA":
+                technology["vias"][words[1]] = []
+            return (words[0], words[1], False)
+        if words[0] in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
+            return (words[0], words[0], False)
+        return None
+    keyword, name, routing = outer
+    if words[0] == "END" and words[1:2] == [name]:
+        return None
+    if keyword == "LAYER" and words[0] == "TYPE":
+        return (keyword, name, words[1] == "ROUTING")
+    if keyword == "LAYER" and routing and words[0] == "WIDTH":
+        technology["widths"].setdefault(name, float(words[1]))
+    elif keyword == "VIA" and words[0] == "LAYER":
+        technology["vias"][name].append(words[1])
+    return outer
+
+
+def read_def(path, wired=frozenset()):
+    """wired: names of the nets whose routing statements are kept as text."""
+    design = {"rows": [], "components": {}, "pins": [], "nets": [], "vias": {}, "wiring": {}}
     section = None
     statement = []
     connections = []
+    wiring = None
     in_net = routed = False
     with open(path) as def_file:
         for number, line in enumerate(def_file, 1):
@@ -138,7 +195,7 @@ def read_def(path):
                     design["die"] = tuple(numbers)
                 elif words[0] == "ROW":
                     design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
-                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "VIAS"):
                     section = words[0]
                 continue
 
@@ -149,13 +206,19 @@ def read_def(path):
             if section == "NETS":
                 if words[0] == "-":
                     in_net, routed, connections = True, False, []
+                    wiring = [] if words[1] in wired else None
+                    name = words[1]
+                if wiring is not None:
+                    wiring.append(line)
                 if in_net and not routed:
                     text = line.split("+", 1)
                     connections += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text[0])
                     routed = len(text) > 1
                 if in_net and line.rstrip().endswith(";"):
                     design["nets"].append(connections)
-                    in_net = False
+                    if wiring is not None:
+                        design["wiring"][name] = " ".join(wiring)
+                    in_net, wiring = False, None
                 continue
 
             statement += words
@@ -174,6 +237,13 @@ def read_def(path):
                 place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", text)
                 if place:
                     design["pins"].append((int(place.group(1)), int(place.group(2))))
+            elif section == "VIAS":
+                head = re.match(r"- (\S+)", text)
+                if not head:
+                    sys.exit(f"floorplan_picture: {path}:{number}: unparsed via: {text[:80]}")
+                listed = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", text)
+                layers = list(listed.groups()) if listed else re.findall(r"\+ (?:RECT|POLYGON) (\S+)", text)
+                design["vias"][head.group(1)] = layers
 
     if "complete" not in design:
         sys.exit(f"floorplan_picture: {path}: cut short, no END DESIGN")
@@ -212,6 +282,77 @@ def read_sites(path, components):
     return groups
 
 
+def read_wiring(net, text, via_layers):
+    """Wire segments, patches and vias of a net's routing statements, in DEF
+    units: (layer, start, end), (layer, x0, y0, x1, y1) and (name, point)."""
+    tokens = re.findall(r"[()]|[^\s()]+", text)
+    segments, patches, vias = [], [], []
+    layer = point = None
+    routing = False
+    index = 0
+
+    def fail(reason):
+        sys.exit(f"floorplan_picture: net {net}: {reason} in its routing")
+
+    def bracket(count):
+        nonlocal index
+        end = tokens.index(")", index) if ")" in tokens[index:] else len(tokens)
+        values = tokens[index + 1:end]
+        if tokens[index:index + 1] != ["("] or end == len(tokens) or len(values) not in count:
+            fail("an unparsed point")
+        index = end + 1
+        return values
+
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            routing = tokens[index + 1:index + 2] in (["ROUTED"], ["FIXED"], ["COVER"], ["NOSHIELD"])
+            if routing:
+                layer, point = tokens[index + 2], None
+            index += 3 if routing else 2
+        elif not routing or token == ";":
+            index += 1
+        elif token == "NEW":
+            layer, point = tokens[index + 1], None
+            index += 2
+        elif token == "TAPER":
+            index += 1
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            index += 2
+        elif token == "(":
+            values = bracket((2, 3))
+            try:
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+            except TypeError:
+                fail("a * with no point before it")
+            if point is not None:
+                segments.append((layer, point, (x, y)))
+            point = (x, y)
+        elif token == "RECT":
+            index += 1
+            if point is None:
+                fail("a RECT with no point before it")
+            dx0, dy0, dx1, dy1 = (int(value) for value in bracket((4,)))
+            patches.append((layer, point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1))
+        elif token == "VIRTUAL":
+            index += 1
+            point = tuple(int(value) for value in bracket((2,)))
+        elif token in via_layers:
+            if point is None:
+                fail(f"via {token} with no point before it")
+            vias.append((token, point))
+            others = [metal for metal in via_layers[token] if metal != layer]
+            if len(others) == 1:
+                layer = others[0]
+            index += 1
+            if tokens[index:index + 1] and tokens[index] in ORIENTS:
+                index += 1
+        else:
+            fail(f"an unknown word {token}")
+    return segments, patches, vias
+
+
 # ---------------------------------------------------------------------------
 # Units
 # ---------------------------------------------------------------------------
@@ -247,10 +388,12 @@ class Canvas:
         self.width = width
         self.height = height
         self.pixels = bytearray(bytes(WHITE) * (width * height))
+        self.clip = (0, 0, width, height)
 
     def box(self, x0, y0, x1, y1, colour):
-        x0, x1 = max(0, min(x0, x1)), min(self.width, max(x0, x1))
-        y0, y1 = max(0, min(y0, y1)), min(self.height, max(y0, y1))
+        left, top, right, bottom = self.clip
+        x0, x1 = max(left, min(x0, x1)), min(right, max(x0, x1))
+        y0, y1 = max(top, min(y0, y1)), min(bottom, max(y0, y1))
         if x1 <= x0 or y1 <= y0:
             return
         run = bytes(colour) * (x1 - x0)
@@ -265,12 +408,18 @@ class Canvas:
         self.box(x1 - thickness, y0, x1, y1, colour)
 
     def blend(self, x, y, colour, alpha):
-        if not (0 <= x < self.width and 0 <= y < self.height):
+        left, top, right, bottom = self.clip
+        if not (left <= x < right and top <= y < bottom):
             return
         at = 3 * (y * self.width + x)
         for channel in range(3):
             under = self.pixels[at + channel]
             self.pixels[at + channel] = round(under + (colour[channel] - under) * alpha)
+
+    @staticmethod
+    def text_width(string, cap):
+        region = kdb.TextGenerator.default_generator().text(string.upper(), FONT_DBU)
+        return region.bbox().right // round(FONT_CAP / FONT_DBU / cap) + 2
 
     def text(self, string, x, y, cap, colour=INK, anchor="left", upward=False):
         """Capitals cap pixels tall, from the left end, middle or right end of
@@ -364,6 +513,23 @@ def macro_label(name):
 # Picture
 # ---------------------------------------------------------------------------
 
+def read_list(path):
+    with open(path) as names:
+        return [line.strip() for line in names if line.strip()]
+
+
+def read_names(path, kind, known):
+    names = read_list(path)
+    unknown = [name for name in names if name not in known]
+    if unknown:
+        sys.exit(f"floorplan_picture: {len(unknown)} {kind} are not in the DEF, such as {unknown[0]}")
+    return names
+
+
+def fade(colour):
+    return tuple(round(value + (255 - value) * FADE) for value in colour)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -371,13 +537,20 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
     parser.add_argument("--width", type=int, default=1600)
-    parser.add_argument("--mark", help="file of instance names drawn in magenta with a ring, such as an ECO's cells")
+    parser.add_argument("--mark",
+                        help="file of instance names drawn in magenta, ringed where small, such as an ECO's cells")
+    parser.add_argument("--mark-label", default="marked cells", help="legend text of the marked cells")
+    parser.add_argument("--spares", help="file of spare cell names, drawn in a colour of their own unless marked")
+    parser.add_argument("--wires", help="file of net names whose routing is drawn over the cells, by metal")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="region drawn, lower left and upper right corners in um")
     parser.add_argument("--title", default="genk_ae placement by unit")
     parser.add_argument("output")
     args = parser.parse_args()
 
-    sizes, blocks, macro_pins = read_lefs(args.lef_dir)
-    design = read_def(args.def_path)
+    sizes, blocks, macro_pins, technology = read_lefs(args.lef_dir)
+    wired = read_list(args.wires) if args.wires else []
+    design = read_def(args.def_path, set(wired))
     components = design["components"]
     missing = sorted({master for master, _ in components.values() if master not in sizes})
     if missing:
@@ -387,8 +560,10 @@ def main():
         sys.exit(f"floorplan_picture: {len(unplaced)} components are not placed, such as {unplaced[0]}")
     groups = read_sites(args.sites, components)
     unit, derived, orphans = assign_units(design, blocks)
-    entries = legend_entries(unit)
-    colour_of = {key: colour for key, _, colour, _ in entries}
+    marks = read_names(args.mark, "marked cells", components) if args.mark else []
+    spares = set(read_names(args.spares, "spare cells", components)) if args.spares else set()
+    if args.wires:
+        read_names(args.wires, "nets listed for wiring", design["wiring"])
 
     dbu = design["dbu"]
     die_x0, die_y0, die_x1, die_y1 = (value / dbu for value in design["die"])
@@ -399,6 +574,62 @@ def main():
     row_height = min(b - a for a, b in zip(row_ys, row_ys[1:]))
     core_y1 = (row_ys[-1] + row_height) / dbu
 
+    # region drawn
+    view_x0, view_y0, view_x1, view_y1 = die_x0, die_y0, die_x1, die_y1
+    if args.window:
+        view_x0, view_y0, view_x1, view_y1 = args.window
+        if view_x1 <= view_x0 or view_y1 <= view_y0:
+            sys.exit("floorplan_picture: the window must be given as its lower left corner, then its upper right")
+        if view_x1 <= die_x0 or view_x0 >= die_x1 or view_y1 <= die_y0 or view_y0 >= die_y1:
+            sys.exit("floorplan_picture: the window lies outside the die")
+
+    def inside(box, whole=False):
+        x0, y0, x1, y1 = box
+        if whole:
+            return view_x0 <= x0 and x1 <= view_x1 and view_y0 <= y0 and y1 <= view_y1
+        return x0 < view_x1 and x1 > view_x0 and y0 < view_y1 and y1 > view_y0
+
+    # cells shown, by unit
+    cells = {}
+    for name, (master, (x, y, orient)) in sorted(components.items()):
+        if SKIPPED_MASTER.search(master) or master in blocks:
+            continue
+        box = placed_box(x / dbu, y / dbu, orient, *sizes[master])
+        if inside(box):
+            cells[name] = box
+    entries = legend_entries({name: unit[name] for name in cells if name not in spares})
+    colour_of = {key: fade(colour) if wired else colour for key, _, colour, _ in entries}
+    if wired:
+        entries = [(key, text, colour_of[key], count) for key, text, _, count in entries]
+    unused = sorted((set(cells) & spares) - set(marks))
+
+    # wiring by metal
+    widths = technology["widths"]
+    via_layers = dict(technology["vias"])
+    via_layers.update({name: [layer for layer in layers if layer in widths]
+                       for name, layers in design["vias"].items()})
+    shapes = defaultdict(list)
+    via_points = []
+    length = Counter()
+    bare = []
+    for net in wired:
+        segments, patches, vias = read_wiring(net, design["wiring"][net], via_layers)
+        for layer, (xa, ya), (xb, yb) in segments:
+            shapes[layer].append(((xa, ya), (xb, yb)))
+            length[layer] += math.hypot(xb - xa, yb - ya) / dbu
+        for layer, *rect in patches:
+            shapes[layer].append(tuple(rect))
+        via_points += [point for _, point in vias]
+        if not segments and not patches and not vias:
+            bare.append(net)
+    unknown = sorted(set(shapes) - set(widths))
+    if unknown:
+        sys.exit(f"floorplan_picture: wiring on {', '.join(unknown)}, which the LEF has no routing layer for")
+    uncoloured = sorted(set(shapes) - set(LAYER_COLOURS))
+    if uncoloured:
+        sys.exit(f"floorplan_picture: no colour for metal {', '.join(uncoloured)}")
+    metals = [layer for layer in widths if layer in shapes]
+
     # page layout (pixels)
     margin = 20
     title_band = 44
@@ -406,22 +637,30 @@ def main():
     bracket_band = 46
     legend_row = 24
     legend_columns = 4
-    legend_rows = -(-(len(entries) + 4) // legend_columns)
-    scale = (args.width - 2 * margin) / (die_x1 - die_x0)
+    shown_macros = [name for name, (master, (x, y, orient)) in components.items()
+                    if master in blocks and inside(placed_box(x / dbu, y / dbu, orient, *sizes[master]))]
+    added = (1 if unused else 0) + len(metals) + (1 if via_points else 0) - (0 if shown_macros else 1)
+    legend_rows = -(-(len(entries) + 4 + added) // legend_columns)
+    notes = 2 if wired else 1
+    scale = (args.width - 2 * margin) / (view_x1 - view_x0)
     die_top = margin + title_band + label_band
-    die_height = round((die_y1 - die_y0) * scale)
+    die_height = round((view_y1 - view_y0) * scale)
     legend_top = die_top + die_height + bracket_band
-    height = legend_top + legend_rows * legend_row + 34 + margin
+    height = legend_top + legend_rows * legend_row + 16 + 18 * notes + margin
     canvas = Canvas(args.width, height)
 
     def px(x_um):
-        return margin + round((x_um - die_x0) * scale)
+        return margin + round((x_um - view_x0) * scale)
 
     def py(y_um):
-        return die_top + round((die_y1 - y_um) * scale)
+        return die_top + round((view_y1 - y_um) * scale)
 
     def fill_um(x0, y0, x1, y1, colour):
         canvas.box(px(x0), py(y1), px(x1), py(y0), colour)
+
+    area = (px(view_x0), py(view_y1), px(view_x1), py(view_y0))
+    if args.window:
+        canvas.clip = area
 
     # die and core
     fill_um(die_x0, die_y0, die_x1, die_y1, DIE_FILL)
@@ -430,14 +669,11 @@ def main():
     # standard cells
     macros = []
     for name, (master, (x, y, orient)) in sorted(components.items()):
-        if SKIPPED_MASTER.search(master):
-            continue
         if master in blocks:
             macros.append((name, master, x / dbu, y / dbu, orient))
-            continue
-        width, height_um = sizes[master]
-        x0, y0, x1, y1 = placed_box(x / dbu, y / dbu, orient, width, height_um)
-        fill_um(x0, y0, x1, y1, colour_of[unit[name]])
+        elif name in cells:
+            colour = SPARE_CELL if name in spares else colour_of[unit[name]]
+            fill_um(*cells[name], colour)
 
     canvas.frame(px(die_x0) - 1, py(die_y1) - 1, px(die_x1) + 1, py(die_y0) + 1, DIE_EDGE)
     canvas.frame(px(core_x0) - 1, py(core_y1) - 1, px(core_x1) + 1, py(core_y0) + 1, CORE_EDGE)
@@ -489,21 +725,27 @@ def main():
 
     column_boxes = [group_box(members) for (kind, _), members in sorted(groups.items()) if kind == "column"]
     stage_boxes = {number: group_box(members) for (kind, number), members in groups.items() if kind == "stage"}
+    site_fill = fade(SITE_FILL) if wired else SITE_FILL
     for members in groups.values():
         for name, x, y in members:
             master, (_, _, orient) = components[name]
             x0, y0, x1, y1 = placed_box(x, y, orient, *sizes[master])
-            fill_um(x0, y0, x1, y1, SITE_FILL)
+            fill_um(x0, y0, x1, y1, site_fill)
     for x0, y0, x1, y1 in column_boxes + list(stage_boxes.values()):
         canvas.frame(px(x0) - 1, py(y1) - 1, px(x1) + 1, py(y0) + 1, SITE_EDGE)
 
+    # Labels and the bracket sit outside the drawn region, so a window keeps
+    # only those of groups that it holds whole.
+    canvas.clip = (0, 0, canvas.width, canvas.height)
     label_base = die_top - 14
     for number, (x0, y0, x1, y1) in sorted(stage_boxes.items()):
+        if not inside((x0, y0, x1, y1), whole=True):
+            continue
         centre = (px(x0) + px(x1)) // 2
         canvas.box(centre, label_base + 4, centre + 1, py(y1) - 1, SITE_EDGE)
         canvas.text(f"pass-through stage {number}", centre, label_base, 14, anchor="middle")
 
-    if column_boxes:
+    if column_boxes and all(inside(box, whole=True) for box in column_boxes):
         left = px(min(b[0] for b in column_boxes)) - 1
         right = px(max(b[2] for b in column_boxes)) + 1
         bottom = py(min(b[1] for b in column_boxes))
@@ -514,34 +756,88 @@ def main():
         lags = sorted(number for kind, number in groups if kind == "column")
         canvas.text(f"correlator columns {lags[0]} to {lags[-1]}, west to east",
                     (left + right) // 2, bracket + 22, 14, anchor="middle")
+    if args.window:
+        canvas.clip = area
 
-    # marked cells, each ringed, since a cell is about a pixel wide
+    # Marked cells are ringed where a cell is only a pixel or two wide.
+    # Larger ones are framed, on a halo that keeps them in sight under the
+    # wiring.
+    ringed = scale < RING_SCALE
     marked = []
-    if args.mark:
-        names = [line.strip() for line in open(args.mark) if line.strip()]
-        unknown = [name for name in names if name not in components]
-        if unknown:
-            sys.exit(f"floorplan_picture: {len(unknown)} marked cells are not in the DEF, such as {unknown[0]}")
-        for name in names:
+    if not ringed:
+        for name in marks:
             master, (x, y, orient) = components[name]
             x0, y0, x1, y1 = placed_box(x / dbu, y / dbu, orient, *sizes[master])
+            canvas.box(px(x0) - HALO, py(y1) - HALO, px(x1) + HALO, py(y0) + HALO, MARK)
+    for name in marks:
+        master, (x, y, orient) = components[name]
+        x0, y0, x1, y1 = placed_box(x / dbu, y / dbu, orient, *sizes[master])
+        if args.window and not inside((x0, y0, x1, y1)):
+            continue
+        if ringed:
             centre_x, centre_y = (px(x0) + px(x1)) // 2, (py(y0) + py(y1)) // 2
             canvas.frame(centre_x - 5, centre_y - 5, centre_x + 5, centre_y + 5, MARK, 2)
             fill_um(x0, y0, x1, y1, MARK)
-            marked.append(name)
+        else:
+            fill_um(x0, y0, x1, y1, MARK_EDGE)
+            canvas.box(px(x0) + 1, py(y1) + 1, px(x1) - 1, py(y0) - 1, MARK)
+        marked.append(name)
+
+    # wiring, lowest metal first, then vias
+    for layer in metals:
+        thickness = max(WIRE_PIXELS, round(widths[layer] * scale))
+        before = thickness // 2
+        after = thickness - before
+        colour = LAYER_COLOURS[layer]
+        for shape in shapes[layer]:
+            if len(shape) == 4:
+                x0, y0, x1, y1 = (px(shape[0] / dbu), py(shape[3] / dbu), px(shape[2] / dbu), py(shape[1] / dbu))
+                grow_x = max(0, thickness - (x1 - x0))
+                grow_y = max(0, thickness - (y1 - y0))
+                canvas.box(x0 - grow_x // 2, y0 - grow_y // 2, x1 + grow_x - grow_x // 2,
+                           y1 + grow_y - grow_y // 2, colour)
+                continue
+            (xa, ya), (xb, yb) = ((px(x / dbu), py(y / dbu)) for x, y in shape)
+            if xa == xb or ya == yb:
+                canvas.box(min(xa, xb) - before, min(ya, yb) - before,
+                           max(xa, xb) + after, max(ya, yb) + after, colour)
+                continue
+            steps = max(abs(xb - xa), abs(yb - ya))
+            for step in range(steps + 1):
+                x = xa + round((xb - xa) * step / steps)
+                y = ya + round((yb - ya) * step / steps)
+                canvas.box(x - before, y - before, x + after, y + after, colour)
+    half = VIA_PIXELS // 2
+    for x, y in via_points:
+        x, y = px(x / dbu), py(y / dbu)
+        canvas.box(x - half, y - half, x - half + VIA_PIXELS, y - half + VIA_PIXELS, VIA_MARK)
+    canvas.clip = (0, 0, canvas.width, canvas.height)
 
     # title
     canvas.text(args.title, margin, margin + 18, 20)
-    canvas.text(f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, "
-                f"{sum(count for *_, count in entries):,} cells",
-                args.width - margin, margin + 18, 13, anchor="right")
+    cell_count = sum(count for *_, count in entries) + len(set(cells) & spares)
+    extent = f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, {cell_count:,} cells"
+    if args.window:
+        extent = (f"x {view_x0:g} to {view_x1:g} um, y {view_y0:g} to {view_y1:g} um "
+                  f"of the {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um die, {cell_count:,} cells")
+    crowded = canvas.text_width(args.title, 20) + canvas.text_width(extent, 13) + 40 > args.width - 2 * margin
+    if args.window or crowded:
+        canvas.text(extent, margin, margin + 42, 13)
+    else:
+        canvas.text(extent, args.width - margin, margin + 18, 13, anchor="right")
 
     # legend
     legend = [(text + f" ({count:,})", colour, False) for _, text, colour, count in entries]
     if marked:
-        legend.append((f"marked cells ({len(marked)}), ringed", MARK, False))
-    legend += [("SRAM macro, pins dark", MACRO_FILL, True), ("scripted register sites", SITE_FILL, True),
-               ("die and core outlines", CORE_FILL, True)]
+        legend.append((f"{args.mark_label} ({len(marked)})" + (", ringed" if ringed else ""), MARK, False))
+    if unused:
+        legend.append((f"spare cells, unused ({len(unused):,})", SPARE_CELL, False))
+    legend += [(f"{layer} wiring ({length[layer]:.1f} um)", LAYER_COLOURS[layer], False) for layer in metals]
+    if via_points:
+        legend.append((f"vias ({len(via_points):,})", VIA_MARK, False))
+    if shown_macros:
+        legend.append(("SRAM macro, pins dark", MACRO_FILL, True))
+    legend += [("scripted register sites", site_fill, True), ("die and core outlines", CORE_FILL, True)]
     column_width = (args.width - 2 * margin) // legend_columns
     for number, (text, colour, framed) in enumerate(legend):
         left = margin + (number % legend_columns) * column_width
@@ -553,11 +849,20 @@ def main():
         canvas.text(text, left + 26, top + 12, 11)
     canvas.text("Cells named by synthesis take the unit of most of the cells they connect to.",
                 margin, legend_top + legend_rows * legend_row + 16, 11)
+    if wired:
+        canvas.text(f"Wiring of the {len(wired)} nets listed is drawn at least {WIRE_PIXELS} px wide, "
+                    f"lowest metal first, with vias as black squares.",
+                    margin, legend_top + legend_rows * legend_row + 34, 11)
 
     colours = canvas.write_png(args.output, COMMENT)
     print(f"floorplan_picture: {args.output}, {args.width} x {height} px, {colours} colours, "
           f"{len(column_boxes)} columns, {len(stage_boxes)} stages, {len(macros)} macros, "
           f"{derived - orphans} of {derived} unnamed cells given a unit")
+    if args.window or wired or spares:
+        print(f"floorplan_picture: {len(cells):,} cells drawn, {len(marked)} marked, {len(unused)} unused spares, "
+              f"{len(wired)} nets with {sum(len(shapes[layer]) for layer in metals):,} wires and patches "
+              f"and {len(via_points):,} vias, {len(bare)} nets without wiring"
+              + (f" ({', '.join(bare[:5])})" if bare else ""))
 
 
 if __name__ == "__main__":
