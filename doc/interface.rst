@@ -78,6 +78,8 @@ no burst is open, and the reader either is idle or has at most ``REQ_LEAD``
 beats left of its current burst. The lane requested is the next lane set in
 ``SCHEDULE`` after the last lane requested, in increasing order with
 wrap-around. Lane 0 is requested first after a core reset, if it is enabled.
+In release 1.4 and later, a lane that ``CTRL.pause_clamped`` pauses counts as
+not set (section 5.2).
 
 ``cap_req`` and ``cap_req_lane`` stay unchanged until a matching ``cap_first``
 is accepted or the request times out. The lane side answers each request with
@@ -150,12 +152,14 @@ move on. No burst is lost.
 The registers are listed in the following table. Addresses are byte
 addresses, ``paddr[1:0]`` is ignored, and undefined bits read 0. ``SATURATED``
 exists from release 1.1 on. In release 1.0 its address is not listed, so an
-access to it ends with PSLVERR.
+access to it ends with PSLVERR. ``CTRL`` bit 1 exists from release 1.4 on, and
+before that it is an undefined bit.
 
 =======  ============  ============  ===================================================  ==========
 Address  Name          Access        Fields                                               Reset
 =======  ============  ============  ===================================================  ==========
-0x000    CTRL          RW            [0] enable                                           0x00000000
+0x000    CTRL          RW            [0] enable, [1] pause_clamped (release 1.4 and       0x00000000
+                                     later)
 0x004    STATUS        RO            [0] request outstanding, [1] burst open,             0x00000000
                                      [2] reader busy, [3] update busy,
                                      [6:4] lane of the last request
@@ -214,6 +218,35 @@ A set and a clear of the same bit in one ``clk`` cycle leave the bit set,
 which is the reverse of the counter rule above, so that no clamp is lost.
 Section 10 gives the outcome as seen at the ports.
 
+In release 1.4 and later, ``CTRL.pause_clamped`` takes clamped lanes out of
+the request schedule. It is written with ``pstrb[0]``, as ``CTRL.enable`` is.
+While it is 1, a lane whose ``SATURATED`` bit is 1 is left out of the
+schedule exactly as if its ``SCHEDULE`` bit were 0, and requests follow the
+effective schedule ``SCHEDULE & ~(SATURATED & {8{pause_clamped}})``.
+``SCHEDULE`` still reads back as written. The effective schedule is read at
+each request decision only, so a request already raised and a burst already
+open carry on, and that burst's analysis, update and tap transfers complete.
+With every scheduled lane paused, no request goes out, as with ``SCHEDULE`` at
+0. With ``pause_clamped`` at 0 the engine behaves as release 1.1 in every
+cycle.
+
+The request for the next burst goes out while the current burst is still
+analysed (``REQ_LEAD``), which can be before the update of the current burst
+sets a lane's bit. A paused lane therefore gets at most one more update, from
+the burst that was requested or open when its bit was set. A lane scheduled
+alone, for example, has its next burst requested when the reader has
+``REQ_LEAD`` beats of the current burst left, before that burst's update
+begins, so the next burst is still analysed and updated after the clamp.
+This bound holds with ``REQ_LEAD`` at its reset value. With a ``REQ_LEAD``
+close to a whole burst, the request after next can also go out before the
+bit is set, and a lane scheduled alone then gets two more updates.
+
+A paused lane comes back as soon as software clears its ``SATURATED`` bit or
+``pause_clamped``. When the other conditions of section 3.1 hold at that
+time, the freed lane is requested before the clearing write completes, and
+otherwise at its turn in round-robin order. A clamp that meets a clear of the
+same bit in one ``clk`` cycle leaves the bit set, so the lane stays paused.
+
 5.3 Coefficient store access
 ----------------------------
 
@@ -253,8 +286,9 @@ While the core domain is in reset, and for at least 16 ``clk`` cycles after
 - capture words are ignored and not counted, and ``cap_req`` is low;
 - ``tap_valid`` is low, and a transfer that was pending is withdrawn, never
   completed later;
-- every register returns to its reset value, so the engine is disabled and
-  ``SATURATED`` reads 0 (release 1.1 and later);
+- every register returns to its reset value, so the engine is disabled,
+  ``SATURATED`` reads 0 (release 1.1 and later) and ``pause_clamped`` is 0
+  (release 1.4 and later);
 - the halves, the accumulators and the update unit are emptied, and the
   metric registers read 0 afterwards;
 - the coefficient store keeps its contents, except that a state whose
@@ -277,7 +311,8 @@ and a store access that was waiting behind an update is dropped. After the
 reset the core side takes requests only from idle, so the first access after
 ``presetn`` rises completes normally and is never answered by an acknowledge of
 an older access. The core domain and the pass-through keep running, and
-``SATURATED`` keeps its bits (release 1.1 and later).
+``SATURATED`` keeps its bits (release 1.1 and later), as ``CTRL`` keeps
+``pause_clamped`` (release 1.4 and later).
 
 7.3 First access after a reset
 ------------------------------
@@ -352,6 +387,12 @@ Clamped state of lane L and APB write that clears   the bit stays set if the wri
 Clamped state of lane L and APB read of             a read that completes before the launch edge returns bit L as
 ``SATURATED`` (release 1.1 and later)               it was; one that starts after the accepting edge returns it
                                                     set; between these, either
+Clamped state of lane L and the next request, with  a request decided before the launch edge may still go to lane
+``pause_clamped`` at 1 (release 1.4 and later)      L; from that edge on, lane L is not requested until its bit
+                                                    or ``pause_clamped`` is cleared
+APB write that clears bit L of ``SATURATED`` or     a request decided after the write takes effect in the core
+``pause_clamped``, and the next request (release    domain may go to lane L; one raised before the write starts
+1.4 and later)                                      does not
 ==================================================  ==============================================================
 
 In the rows on ``SATURATED``, an APB access starts at the rising ``pclk``
