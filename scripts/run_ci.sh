@@ -76,6 +76,26 @@ for side in $sides; do
   side_pids="$side_pids $!"
 done
 
+# Release 1.4 has sources of its own: the release 1.1 copy with the pause
+# patch. Its bench with the new runs, mutants and coverage, the release 1.1
+# runs on its sources compared cycle for cycle, and the proof of its
+# synthesized netlist against its RTL run in a shell of their own.
+pause_checks() {
+  passed=0
+  failed=0
+  failures=""
+  check pause_src make --no-print-directory pause-cases
+  check pause_fn signoff_partial signoff run -j $threads signoff/genk_ae_112g_pause.toml \
+    --only lock,design,bench,mutants,coverage --out build/ci/signoff_pause_fn
+  check pause_same make --no-print-directory pause-same
+  check pause_proof make --no-print-directory pause-proof THREADS=$threads
+  echo "$passed $failed$failures" > build/ci/pause.count
+}
+rm -f build/ci/pause.count
+pause_checks > build/ci/pause.out 2>&1 &
+side_pids="$side_pids $!"
+sides="$sides pause:"
+
 check flow make flow-ci THREADS=$threads
 check equivalence make equivalence THREADS=$threads
 
