@@ -9,7 +9,7 @@ design  = "eco/pause/design.json"
 # the grade's limits and constraints, the release 1.1 sources with the pause
 # patch, and the layout that eco/pause/pause.mk writes from the base.
 [files]
-synth = "build/pause/synth/genk_ae.v"
+synth = "build/pause/resynth/synth/genk_ae.v"
 def   = "build/pause/genk_ae/results/asap7/genk_ae/pause/6_final.def"
 gds   = "build/pause/genk_ae/results/asap7/genk_ae/pause/6_final.gds"
 
@@ -159,6 +159,10 @@ max    = 67
 patch = "tests/faults/pause_schedule_reads_gated.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/pause_saturated_clear_wins.patch"
+fails = "bench"
+
 # The table names the base's synthesized nets, so the stage stops on a base
 # whose routed DEF is not run spare_4's.
 [[fault]]
@@ -280,3 +284,18 @@ command = "make -f scripts/checks.mk spares CHECK_DEF=build/pause/genk_ae/result
 says    = "MISS  for all"
 needs   = ["build/pause/genk_ae/results/asap7/genk_ae/pause/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
            "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt", "build/pause/spares_used.txt"]
+
+[[fault]]
+name    = "channel_groups_removed"
+build   = "python3 tests/faults/damage.py spares drop-region build/pause/genk_ae/results/asap7/genk_ae/pause/6_final.def --region chB"
+command = "make -f scripts/checks.mk spares CHECK_DEF=build/pause/genk_ae/results/asap7/genk_ae/pause/6_final.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt SLICE_SITES=build/spare/genk_ae/slice_sites.tsv SCAN_REPORT=build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt SPARES_USED=build/pause/spares_used.txt"
+says    = "MISS  every standard cell within 15 um of a group"
+needs   = ["build/pause/genk_ae/results/asap7/genk_ae/pause/6_final.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt", "build/spare/genk_ae/slice_sites.tsv",
+           "build/spare/genk_ae/reports/asap7/genk_ae/base/scan_chains.txt", "build/pause/spares_used.txt"]
+
+[[fault]]
+name    = "spare_utilization_band"
+build   = "python3 tests/faults/damage.py spares inflate build/pause/genk_ae/results/asap7/genk_ae/pause/6_final.def --copies 3"
+command = "make -f scripts/checks.mk utilization CHECK_DEF=build/pause/genk_ae/results/asap7/genk_ae/pause/6_final.def FLOORPLAN_DEF=build/spare/genk_ae/floorplan.def SPARE_GROUPS=build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt"
+says    = "MISS  utilization at the floorplan"
+needs   = ["build/pause/genk_ae/results/asap7/genk_ae/pause/6_final.def", "build/spare/genk_ae/floorplan.def", "build/spare/genk_ae/reports/asap7/genk_ae/base/spare_groups.txt"]

@@ -26,13 +26,13 @@ PAUSE_HANDOFF   = $(PAUSE_PNR)/handoff
 # ---------------------------------------------------------------------------
 
 # The same synthesis, constraints and settings as the base's, on the
-# release 1.1 sources with the pause patch
-PAUSE_SYNTH_VARS = BUILD_DIR=$(PAUSE_DIR) RTL_FILES="$(PAUSE_RTL)" SDC_FUNC=$(GRADE_SDC_FUNC)
+# release 1.1 sources with the pause patch, in a build folder of its own
+PAUSE_SYNTH_BUILD = $(PAUSE_DIR)/resynth
+PAUSE_SYNTH_V     = $(PAUSE_SYNTH_BUILD)/synth/genk_ae.v
+PAUSE_SYNTH_VARS  = BUILD_DIR=$(PAUSE_SYNTH_BUILD) RTL_FILES="$(PAUSE_RTL)" SDC_FUNC=$(GRADE_SDC_FUNC)
 
 pause-synth: $(PAUSE_SRC)/applied
 	$(MAKE) --no-print-directory $(PAUSE_SYNTH_VARS) synth
-
-$(PAUSE_DIR)/synth/genk_ae.v: pause-synth
 
 # The synthesized netlist against the patched RTL, for CI. As in the proof
 # of the placed netlist, both sides lose the scan outputs.
@@ -43,8 +43,8 @@ pause-proof: pause-synth
 	mkdir -p $(PAUSE_PROOF_DIR)/in
 	$(call reference,$(PAUSE_PROOF_DIR)/in/reference.v,$(abspath $(PAUSE_RTL)),$(PROOF_LIBS))
 	sed -e 's/^\( *\)output \(\[15:0\] \)\?scan_out;/\1wire \2scan_out;/' -e 's/^\( *\)scan_out,$$//' \
-	  $(PAUSE_DIR)/synth/genk_ae.v > $(PAUSE_PROOF_DIR)/in/placed.v
-	cp -r $(PAUSE_DIR)/synth/stages $(PAUSE_PROOF_DIR)/in/stages
+	  -e 's/, scan_out);$$/);/' $(PAUSE_SYNTH_V) > $(PAUSE_PROOF_DIR)/in/placed.v
+	cp -r $(PAUSE_SYNTH_BUILD)/synth/stages $(PAUSE_PROOF_DIR)/in/stages
 	sed -e 's|@IN@|in|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(PROOF_LIBS)))|' tools/proof.yaml \
 	  > $(PAUSE_PROOF_DIR)/job.yaml
 	$(call prove,$(PAUSE_PROOF_DIR))
