@@ -249,3 +249,43 @@ the spare check is scripts/check_spares.py.
      - minor
      - The utilization check adds the spares' area from the placed or routed layout to the floorplan's figure; the group's cells are named in the plan (1.85 um2 with cells the flow allows)
      - The own utilization check on the base (54.73% with 116.7 um2 of spares) and CI's floorplan check; seen to fail with the spare cells four times as many (56.11%, fault spare_utilization_band)
+
+The plan of the metal-only change on the spare-cell base (plan, section 15)
+was reviewed before any work on it. The findings are listed in the following
+table. Sign-off items are those of the change's configuration,
+signoff/genk_ae_112g_pause.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Rerouting the reconnected spares moves neighbouring wires and clock trunks, whatever their status; a detour on an x1-driven flag net or a moved clock leaf uses up margin that no cell is left to recover, and a [frozen] table holding only V7 to M9 would not see it
+     - serious
+     - The touched nets are routed in a scratch session from the DEF with every other net held as special wiring, and their wiring is spliced back (flow/eco_route.tcl and flow/eco_splice.py, as in release 1.1); the configuration's goal on ``nets_rerouted`` is the table's count of touched nets, 67
+     - The session's check that no held net's wiring changed, the splice's check that every other net, cell and statement equals the base's DEF, the sign-off figures ``nets_rerouted`` 67 of at most 67 and ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved`` 0, and the timing of the change beside the base's (runs/pause.rst)
+   * - P2
+     - The pause patch could be applied to other sources than the base's, such as the plain release 1.1 copy where the grade has its own patch, and both proofs compare register by register
+     - serious
+     - make copies the release 1.1 sources exactly as the base was built from them (every eco/\*.patch) and applies the pause patches to that copy in build/pause/src; the grade has no patch of its own, and release 1.1's build takes no pause patch since they lie in eco/pause/
+     - The change's ``equiv`` (final netlist against the resynthesized patched RTL) and ``rtl`` items, and CI's proof of the resynthesized netlist against the patched RTL
+   * - P3
+     - A table of (spare pin, net) rows cannot describe a cut, and rows that name the base's synthesized nets join wrong signals without a word if the base's rebuild drifts
+     - minor
+     - The table eco/pause/pause_table.tsv has (instance pin, net) rows for any pin, with new nets named pause\_; the stage first checks the base's routed DEF against run spare_4's whole SHA-256 sum (runs/spare_base.rst) and stops on a difference
+     - The fault base_def_not_as_recorded (one byte appended to the base's DEF stops ``make pause-base``), and the equivalence proofs
+   * - P4
+     - "A paused lane is not updated" is false: with lane 0 scheduled alone, burst k+1 is requested before burst k's clamped state sets the flag, so burst k+1 is still analysed and updated
+     - minor
+     - A paused lane gets at most one more update, from the burst requested or open when its bit was set, and the model and the bench follow that rule; the bound holds with ``REQ_LEAD`` at its reset value, and with a lead close to a whole burst a lane scheduled alone gets two (interface specification, section 5.2)
+     - The bench's pause run with lanes 2, 5 and 6 scheduled alone, clamped at the high rail, the low rail and the phase state, each with exactly one more request, against the model; the lead of 1,023 and 2,047 cycles was tried only in a scratch run outside the bench
+   * - P5
+     - Two listed tests cannot be written as stated: with eight lanes eligible a freed lane waits for the round-robin pointer, and a set and a clear in one cycle cannot be aimed from the ports
+     - minor
+     - The come-back tests run with only the freed lane eligible and again with five lanes in round-robin order; the same-cycle case stays the register file's assertion that the set wins
+     - The bench's pause run (lane 2 back after a W1C clear and after ``pause_clamped`` is cleared; five lanes in round robin), and the assertion in ae_saturated, which the fault pause_saturated_clear_wins breaks

@@ -321,3 +321,36 @@ views, against 830 ps on ``clk``. The tightest input setup at SS is
 and scan inputs on the 452 ps budget (682.3); the tightest input hold at FF
 is ``pt_in_data[225]`` (100.0 ps of hold against 111.4 ps, the arrival less
 the 8 ps uncertainty).
+
+13. Release 1.4, pausing clamped lanes
+======================================
+
+Release 1.4 is the base of section 12 with a change of its metal layers
+alone (plan, section 15). For the chip it is the base: the same clock,
+constraints, ports, pins, macros, supply pins, grid and LEF (equal to
+release 1.0's shape for shape), and the same cells in the same places. Only
+signal wires and vias on M2 to M7 differ, on 67 nets beside the register
+file. ``make pause-handoff`` writes its views into
+build/pause/genk_ae/handoff/, with the grade's constraints. The mean clock
+arrivals equal the base's (197.4 ps at SS and 119.4 ps at FF on ``clk``),
+and the models meet every budget in the change's check of the views (the
+tightest input setup at SS is ``tap_ready``, 726.4 of 830 ps). The scan
+chains and their lengths are the base's; four of the spare flops on them now
+hold copies of ``pause_clamped``, so they capture that register's next
+state in place of a constant zero.
+
+For software, ``CTRL`` bit 1 is ``pause_clamped`` (Genk-AE Interface
+Specification, section 5.2). Software written for release 1.3 that writes
+``CTRL`` with bit 1 at 0 sees no change in any cycle. With the bit at 1:
+
+- A lane whose ``SATURATED`` bit is set is no longer requested, while
+  ``SCHEDULE`` still reads as written. The lane's request or burst that was
+  already raised or open completes, so it can take one more update after
+  its flag sets (two with a ``REQ_LEAD`` close to a whole burst).
+- A cleared ``SATURATED`` bit, or ``pause_clamped`` written to 0, brings
+  the lane back, at once when the engine is idle and otherwise at its turn.
+- With every scheduled lane paused the engine sends no request, as with
+  ``SCHEDULE`` at 0; ``STATUS`` then shows no request outstanding.
+- A core reset clears the bit; an APB reset alone keeps it.
+- Both bits are written together with ``pstrb[0]``, so a write that sets
+  ``enable`` writes ``pause_clamped`` too; a read-modify-write keeps it.

@@ -1111,9 +1111,8 @@ the base layers to the base's routed DEF:
              and decap cell stays in place, and the supply straps stay as
              they are; only signal wires and vias on M1 to M7 change"
 
-The spare check will then need the list of the spares that the change took,
-since those have left their ties and open outputs; it has no such option
-yet.
+The spare check takes the list of the spares that the change uses, since
+those have left their ties and open outputs (section 15.6).
 
 14.8 Release
 ------------
@@ -1124,3 +1123,156 @@ minutes) built all four layouts, found the routed DEFs of releases 1.0, 1.1
 and 1.2 equal to their recorded sums and the base's equal to run spare_4's,
 and signed off all four configurations with empty pending lists; the own
 checks, the spare check and the views checks passed on every layout.
+
+
+15. Release 1.4: pausing clamped lanes by a metal-only change
+=============================================================
+
+Release 1.4 lets the engine take a lane whose state an update clamped out of
+the request schedule by itself, instead of adapting it until software reacts
+to its ``SATURATED`` bit. It is made on the routed spare-cell base (section
+14) by a change of the metal layers alone, the first use of its spares.
+Releases 1.0 to 1.3 are built as before, and ``make signoff`` checks that
+their routed DEFs equal the recorded ones.
+
+15.1 Function
+-------------
+
+``CTRL`` bit 1 is ``pause_clamped``, read and write, reset 0, written with
+``pstrb[0]`` like ``CTRL.enable``, cleared by a core reset and kept by an APB
+reset alone. The capture unit's request raise and round-robin choice read
+the effective schedule ``SCHEDULE & ~(SATURATED & {8{pause_clamped}})`` in
+place of ``SCHEDULE``, at each request decision only, and ``SCHEDULE`` reads
+back as written. A paused lane gets at most one more update, from the burst
+requested or open when its bit was set, with ``REQ_LEAD`` at its reset
+value. The Genk-AE Interface Specification, section 5.2, gives the rules in
+full. With ``pause_clamped`` at 0 the engine behaves as release 1.1 in every
+cycle, so every target in cycles holds for that setting.
+
+The RTL change (eco/pause/pause_rtl.patch) adds one register,
+``pause_clamped_q``, a plain ``clk`` flop with a synchronous reset like
+``enable_q``, its read path on bit 1 of ``CTRL``, and the gate term of each
+lane's schedule bit at the source in the register file. make applies it,
+with the bench patches, to a copy of exactly the sources that the base was
+built from (release 1.1's, build/pause/src). The resynthesized patched RTL is
+the reference of the change's equivalence proof.
+
+15.2 Mapping onto the spares
+----------------------------
+
+The change is mapped by hand onto four spare groups beside the register
+file, as the table eco/pause/pause_table.tsv of 115 (instance pin, net) rows
+with 29 new nets. A row may name any pin, so that a cut is a row like any
+other: the capture unit's loads of each ``SCHEDULE`` flop move to the gated
+net of the same polarity, and the read-data register's bit 1 input moves
+from its inverter to an OAI22 that adds the ``CTRL`` read term. The
+``SCHEDULE`` flops keep their read path and scan links, so ``SCHEDULE`` reads
+back as written. The register is built four times, once in each group, as
+copies that load the same next state, so that the pause term of each lane
+stays inside its group (section 15.4). Each spare flop has no reset pin, so
+its reset is in its data logic, ``!rst & (select ? pwdata[1] :
+pause_clamped)``, which the RTL writes the same way.
+
+The spares that the table uses are listed by group in the following table.
+
+============  ======================================  ====================================
+Group         Spares used                             Function
+============  ======================================  ====================================
+analysis_32   flop0, AOI22, 2 NOR2, NAND2, OAI22,     pause_clamped with its next-state
+              inverter, 2 buffers                     logic, buffers to the other copies,
+                                                      the CTRL read term
+analysis_31   flop1, OAI22, AOI22, 2 NOR2, 2 NAND2,   copy; lanes 0, 1 and 2
+              2 inverters
+analysis_25   flop0, OAI22, AOI22, 2 NOR2, 2 NAND2,   copy; lanes 3, 4 and 5
+              2 inverters
+analysis_26   flop0, OAI22, 2 NOR2, NAND2, inverter   copy; lanes 6 and 7
+Total         4 flops and 29 gates of 945 spares
+============  ======================================  ====================================
+
+A lane's gate takes one of three forms, as the group's cells allow. Lanes
+0, 4 and 7 take an OAI22 of the inverted flag, the copy's output (the
+inverted register) and the schedule bit, which an inverter makes from the
+flop's output where the base has no such net. Lanes 1 and 3 take an AOI22
+of the flag, the register (an inverter of the copy's output) and the
+inverted schedule bit, and an inverter after it. Lanes 2, 5 and 6 take two
+NOR2 and a NAND2 used as an inverter. The table touches 67 nets: the 29 new
+ones, the eight ``SCHEDULE`` flop outputs and the base's inverter of bit 0,
+eight nets of the ``SATURATED`` flags (six flop outputs and two inverter
+outputs), the four copies' outputs, seven nets of the base that the new
+logic reads (the ``CTRL`` write select and its inverse, write data bit 1,
+the core reset, two nets of the word decode and the register read), the
+read-data register's old input pair, and the tie nets of the four groups.
+Their new wiring runs on M2 to M7 (section 15.5).
+
+15.3 Stage
+----------
+
+eco/pause/pause.mk runs these steps on the routed base's database:
+
+1. The base's routed DEF is compared with run spare_4's whole SHA-256 sum
+   (runs/spare_base.rst), since the rows name the base's synthesized nets;
+   the stage stops on a difference.
+2. A session of the router applies the table (flow/pause_edits.tcl), checks
+   that every cell stays with its master, place and status and that every
+   touched net has one driver, and unroutes the touched nets.
+3. A scratch session from that DEF holds every other net as special wiring
+   and routes the touched nets (flow/eco_route.tcl, as in release 1.1); the
+   splice (flow/eco_splice.py) takes their wiring back into the DEF and
+   checks that every other net, cell and statement equals the base's.
+4. The flow's report and GDS stages write the final database, netlist, DEF,
+   SPEF and GDS in variant pause, and the splice check runs again on the
+   final DEF.
+
+No cell is added, removed, moved or resized, no diode is inserted, and the
+fillers and decap cells stay. Slew, hold and antennas were left to the
+router's layer choice and the choice of spares; none needed more.
+
+15.4 Timing before and after
+----------------------------
+
+The first layout (run pause_1) used one copy of ``pause_clamped``, whose QN
+drove all eight lanes and the read term across the four groups. Timing at
+SS with the flow's parasitics read -126.2 ps on the path from that copy
+through its inverter, an AOI22 and an inverter into the capture unit's
+request timer: the flop's QN drove 18.2 fF at a slew of 232 ps (159 ps), the
+inverter 14.2 fF (120 ps). The capture unit's logic from the schedule to
+the timer takes about 530 ps of the 857 ps period, and the base's paths
+through the schedule bits had 158.7 ps of slack. The second layout (run
+pause_2) gives each group its own copy, buffers the next state to them, and
+puts each lane's pause term at most three light gates from its copy. The
+worst slack through the spares used is then +54.0 ps at SS, from a
+``SATURATED`` flop, and the block's worst slack at each corner equals the
+base's. runs/pause.rst gives the paths before and after.
+
+15.5 Frozen figures
+-------------------
+
+The change's configuration, signoff/genk_ae_112g_pause.toml, includes the
+grade's locked limits and holds the layout to the base's routed DEF with
+the [frozen] table of section 14.7. Its goals and figures are given in the
+following table.
+
+==================  ==========  ========
+Figure              Goal        Change
+==================  ==========  ========
+cells_added         0           0
+cells_removed       0           0
+cells_resized       0           0
+cells_moved         0           0
+nets_rerouted       67 at most  67
+==================  ==========  ========
+
+The touched nets' new wiring is 105.2 um on M2, 198.1 on M3, 280.5 on M4,
+186.9 on M5, 63.3 on M6 and 14.9 on M7, with 806 vias (doc/pause.png).
+The layers V7 to M9 and every other net's wiring are the base's.
+
+15.6 Spares left
+----------------
+
+The spare check takes the used list (``SPARES_USED``, written from the
+table) and holds the 33 used spares to their planned sites, masters and
+fixed status, and the 912 others to their ties and open outputs as before.
+Its reach and capacity are those of the spares left: every standard cell
+lies within 12.2 um of a group's unused flops and gates, and every unit
+keeps at least 13 groups within 40 um, the least being the reset
+synchronizers' 22 flops and 114 gates (run pause_2).

@@ -31,6 +31,22 @@ genk_ae_112g,setup_slack_ns,0.034523
 genk_ae_112g,synth_cells,35918
 genk_ae_112g,timed_endpoints,37840
 genk_ae_112g,wire_length_um,415929
+genk_ae_112g_pause,bench_analysis_cycles,1024
+genk_ae_112g_pause,bench_latency_cycles,777
+genk_ae_112g_pause,bench_round_cycles,8192
+genk_ae_112g_pause,cell_area_um2,7119.69
+genk_ae_112g_pause,core_area_um2,25340.9
+genk_ae_112g_pause,die_area_um2,26074.9
+genk_ae_112g_pause,excepted_endpoints,344
+genk_ae_112g_pause,exceptions,14
+genk_ae_112g_pause,hold_slack_ns,0.007511
+genk_ae_112g_pause,max_delays_ns,0.857
+genk_ae_112g_pause,period_ns,0.857
+genk_ae_112g_pause,power_mw,66.4035
+genk_ae_112g_pause,setup_slack_ns,0.036669
+genk_ae_112g_pause,synth_cells,35628
+genk_ae_112g_pause,timed_endpoints,38100
+genk_ae_112g_pause,wire_length_um,421229
 genk_ae_112g_spare,bench_analysis_cycles,1024
 genk_ae_112g_spare,bench_latency_cycles,777
 genk_ae_112g_spare,bench_round_cycles,8192
