@@ -34,6 +34,8 @@ def main():
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     parser.add_argument("--die", nargs=2, type=float, default=(227.232, 114.75))
     parser.add_argument("--grid", nargs=2, type=int, default=(23, 12), help="windows across and up")
+    parser.add_argument("--region", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="also count the windows that overlap this region (um), and list those not seen")
     arguments = parser.parse_args()
 
     width, height = arguments.die
@@ -48,6 +50,18 @@ def main():
         union |= windows
         print(f"{folder}: {len(windows)} windows, {new} not seen before")
     print(f"{len(union)} of {columns * rows} windows seen")
+
+    if arguments.region:
+        x0, y0, x1, y1 = arguments.region
+        if x1 <= x0 or y1 <= y0:
+            raise SystemExit("drc_windows: empty region")
+        step_x, step_y = width / columns, height / rows
+        inside = {(i, j) for i in range(columns) for j in range(rows)
+                  if i * step_x < x1 and (i + 1) * step_x > x0 and j * step_y < y1 and (j + 1) * step_y > y0}
+        unseen = sorted(inside - union)
+        print(f"region {x0:g} {y0:g} {x1:g} {y1:g} um: {len(inside) - len(unseen)} of {len(inside)} windows seen"
+              + (f"; not seen (column, row): {' '.join(f'{i},{j}' for i, j in unseen)}" if unseen else ""))
+        return 1 if unseen else 0
     return 0
 
 
