@@ -27,10 +27,155 @@ Release  Commit    Content                                          Release run 
 The figures of all four releases against the specification's targets are
 tabulated, with their notes, in the repository's README, section 1.
 
-2. Release 1.3, the spare-cell base
-===================================
+2. Release 1.4, pausing clamped lanes
+=====================================
 
 2.1 Content
+-----------
+
+Release 1.4 lets the engine take a lane whose state an update clamped out of
+the request schedule by itself, instead of adapting it until software reacts
+(plan, section 15). It is made on the routed spare-cell base of release 1.3
+by a change of the metal layers alone, the first use of the base's spares:
+every cell, filler and decap cell stays with its master, name and place, and
+only signal wires and vias on M2 to M7 change, on 67 nets. Its targets are
+the grade's, and its LEF equals release 1.0's. Releases 1.0 to 1.3 are built
+as before, and ``make signoff`` checks that their routed DEFs equal the
+recorded ones (the base's that of runs spare_4 and spare_record).
+
+2.2 Changes
+-----------
+
+``CTRL`` bit 1 is ``pause_clamped``. While it is 1, a lane whose
+``SATURATED`` bit is set is left out of the request schedule as if its
+``SCHEDULE`` bit were 0, and it comes back when software clears its
+``SATURATED`` bit or ``pause_clamped``. A request or burst already raised or
+open completes, so a paused lane gets at most one more update with
+``REQ_LEAD`` at its reset value. ``SCHEDULE`` reads back as written. A core
+reset clears the bit and an APB reset alone keeps it. With the bit at 0 the
+engine behaves as release 1.3 in every cycle. The Genk-AE Interface
+Specification, section 5.2, and the Genk-AE Integration Notes, section 13,
+give the details for software and for the chip.
+
+The change maps one register (built as four copies), its next-state logic,
+the ``CTRL`` read term and the gate of each lane's schedule bit onto 33
+spares of the four groups beside the register file (4 flops and 29 gates).
+The capture unit's loads of each ``SCHEDULE`` flop move to the gated net,
+and the read-data register's bit 1 input moves behind a new OAI22. The
+release brings the files listed in the following table.
+
+==================================  ============================================
+File                                Content
+==================================  ============================================
+eco/pause/pause_rtl.patch           RTL change, on the release 1.1 copy
+eco/pause/pause_bench.patch,        Bench with the pause case, and the CTRL
+eco/pause/pause_reset_x.patch       read-back of the four-state reset check
+eco/pause/pause_table.tsv           Connection table: 115 (instance pin, net)
+                                    rows, 29 new nets
+eco/pause/source.mk,                Make stages, building in build/pause
+eco/pause/pause.mk,
+eco/pause/picture.mk
+eco/pause/design.json               Design file of the patched RTL and bench
+flow/pause_edits.tcl,               Table session, and the worst paths through
+flow/pause_paths.tcl                the change
+model/genk_ae_pause.py,             Reference model and cases of release 1.4
+model/gen_cases_1_4.py
+signoff/genk_ae_112g_pause.toml     Sign-off configuration, with the grade's
+                                    locked limits and a [frozen] table from
+                                    the base's routed DEF
+==================================  ============================================
+
+The stage checks the base's routed DEF against run spare_4's SHA-256 sum,
+applies the table, routes the touched nets in a scratch session with every
+other net held as special wiring, splices their wiring back, and writes the
+final database, netlist, DEF, SPEF and GDS. The spare check takes the list
+of the spares used (``SPARES_USED``), holds those to their sites, masters
+and fixed status and the rest to their ties and open outputs, and gives the
+reach and capacity of the spares left.
+
+The change is built and checked by ``make pause-src``, ``pause-cases``,
+``pause-bench``, ``pause-same``, ``pause-synth``, ``pause-proof``,
+``pause-base``, ``pause-edits``, ``pause-route``, ``pause-final``,
+``pause-check``, ``pause-paths``, ``pause-own-checks``,
+``pause-spare-check``, ``pause-views`` and ``doc/pause.png``. ``make
+pause-handoff`` writes its hand-off views into build/pause/genk_ae/handoff/.
+
+2.3 Figures
+-----------
+
+The change closed at its second layout (run pause_2, runs/pause.rst): the
+first, with one copy of ``pause_clamped`` driving all eight lanes, missed
+setup at SS by 126.2 ps through that copy. Its record in runs/signoff.csv
+was written by run pause_record. Its key figures are listed in the
+following table.
+
+===================================  ================================  ============
+Figure                               Value                             Run
+===================================  ================================  ============
+Functional setup at SS               +36.7 ps, as the base             pause_record
+Worst setup through the spares       +54.0 ps at SS, flow parasitics   pause_2
+Hold at FF                           +7.5 ps (base +6.6 ps)            pause_record
+Cells added, removed, resized,       0, 0, 0, 0                        pause_record
+moved
+Nets rerouted                        67, as the table touches          pause_record
+New wiring                           849 um on M2 to M7, 806 vias      pause_2
+Spares used and left                 33 used, 912 left; every cell     pause_2
+                                     within 12.2 um of a group's
+                                     unused cells
+Power at TT, workload                66.4 mW, as the base              pause_record
+===================================  ================================  ============
+
+The following picture shows the change's area with the spares used and the
+wiring of the rerouted nets.
+
+.. image:: pause.png
+   :width: 600
+
+2.4 Checks
+----------
+
+Run pause_record signed off the change with every check and ``--record``:
+SIGNOFF PASS genk_ae_112g_pause, 30 checks, with 19 of 19 faults caught.
+Among them: the base's DEF with one byte more stops the stage; the
+four-state reset check fails on the base's netlist, which reads ``CTRL`` bit
+1 as 0 after an APB reset; a used spare moved, resized or left PLACED, a
+used list that leaves one out or names a spare that does not exist, and
+analysis groups used up each fail the spare check; ``SCHEDULE`` reading the
+gated schedule and a clear winning against a set each fail the bench. The
+frozen items held every cell, filler and decap cell, the ports, pins, pin
+order, outline, clock tree and the layers V7 to M9 to the base's routed
+DEF, and the equivalence check proved the final netlist against the
+resynthesized patched RTL.
+
+The change's own checks passed 6 of 6 (scan shift through all 16 chains,
+four-state reset with ``CTRL`` read after each reset, utilization, SLVT
+share, slice distance, and the spare check with the used list, 17 of 17),
+and the views check 114 of 114, with the LEF equal to release 1.0's. CI from
+a fresh clone passed 20 of 20 checks in 590 s (run ci_pause).
+
+2.5 Open items
+--------------
+
+- The bound of one more update for a paused lane holds with ``REQ_LEAD`` at
+  its reset value. In a scratch run outside the bench, a lane scheduled
+  alone got two more requests with a lead of 1,023 and of 2,047 cycles; the
+  interface specification states the bound with that condition, and the
+  bench covers the reset value only.
+- The signoff mutant draw put no mutant in the new logic; 22 hand edits of
+  it were run through the pause case and all were caught, outside sign-off.
+- The spare check does not check that a used spare's inputs are driven or
+  its output loaded, nor a used spare's orientation.
+- The read-data register's old inverter (``_42746_``) stays in place without
+  a load.
+- As for the base: hold at FF is below the grade's, the SRAM views are
+  typical-only, current density is not judged, the analysis takes exactly
+  its 1,024-cycle limit, 447 compare points rest on random simulation, and
+  the power leaves out glitches.
+
+3. Release 1.3, the spare-cell base
+===================================
+
+3.1 Content
 -----------
 
 Release 1.3 is the 112G grade laid out again with groups of spare cells
@@ -45,7 +190,7 @@ grade_record).
 
 Release 1.3 is commit 4fc85d0.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Each group holds the cells listed in the following table, 1.85 um2 in two
@@ -106,7 +251,7 @@ spare-handoff`` writes its hand-off views into
 build/spare/genk_ae/handoff/. The views and their timing for the chip are
 given in the Genk-AE Integration Notes, section 12.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The base closed at its fourth layout (run spare_4, runs/spare_base.rst). Its
@@ -132,7 +277,7 @@ The following picture shows the layout by unit with the spare groups marked.
 .. image:: spare.png
    :width: 600
 
-2.4 Checks
+3.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -172,10 +317,10 @@ The following were closed in this release:
 - the DRC rows of the table of targets given as the windows seen over each
   release's draws.
 
-2.5 Open items
+3.5 Open items
 --------------
 
-The open items of release 1.2 (section 3.5) hold for the base as well. The
+The open items of release 1.2 (section 4.5) hold for the base as well. The
 base adds these:
 
 - The base's hold at FF is +6.6 ps on a pass-through input, less than the
@@ -187,10 +332,10 @@ base adds these:
 - Five draws of the layout deck saw 145 of the base's 276 windows, with no
   marker beyond a stock block's classes (runs/drc_draws.rst).
 
-3. Release 1.2, the 112G speed grade
+4. Release 1.2, the 112G speed grade
 ====================================
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.2 is a faster speed grade of the same block, for 112 Gb/s lanes
@@ -204,7 +349,7 @@ routed DEFs equal, byte for byte, those of the release 1.1 record.
 
 Release 1.2 is commit aeab3b3.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes follow plan section 13.2 item by item. The grade brings the
@@ -238,7 +383,7 @@ grade-handoff`` writes its hand-off views into build/grade/genk_ae/handoff/,
 with Liberty at 857 ps. The views and their timing for the chip are given in
 the Genk-AE Integration Notes, section 11.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The grade closed at its first layout (run grade_first,
@@ -267,7 +412,7 @@ picture shows the layout by unit with the SLVT cells marked.
 .. image:: grade.png
    :width: 600
 
-3.4 Checks
+4.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -290,7 +435,7 @@ Release 1.2, grade  30 checks, its record of 18  5 of 5                  114 ite
 ==================  ===========================  ======================  =============
 
 The grade's LEF is equal to release 1.0's in size and all 1,092 pins. Run
-grade_record drew the mutant that release 1.0 set aside (section 5.3) as
+grade_record drew the mutant that release 1.0 set aside (section 6.3) as
 number 16 and set it aside the same way. Three more of its draw over all
 modules and one of its control draw were proved equivalent.
 
@@ -305,7 +450,7 @@ The following were closed in this release:
   check beside release 1.0's flow,
 - the leakage report by threshold flavour.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The open items of releases 1.0 and 1.1 (sections 5.4 and 4.5) hold for the
@@ -323,10 +468,10 @@ grade as well. The grade adds these:
   (3,556 cells swapped after the tree, 939 left after routing), so the share
   is the outcome of the repairs and not a planned list of cells.
 
-4. Release 1.1, saturation flags
+5. Release 1.1, saturation flags
 ================================
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.1 adds ``SATURATED`` at 0x030 (interface specification, section
@@ -338,7 +483,7 @@ rebuild and sign off release 1.0.
 
 Release 1.1 is commit f787b24.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The change is a patch in eco/ that make applies to a copy, and a scripted
@@ -357,7 +502,7 @@ checked by ``make eco-src``, ``eco-cases``, ``eco-synth``, ``eco-edits``,
 writes its hand-off views into build/flow/genk_ae/handoff_eco/, and the
 Genk-AE Integration Notes, section 2, list them.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The key figures of release 1.1 are listed in the following table. The
@@ -382,7 +527,7 @@ The following picture shows the new cells on the layout.
 .. image:: eco.png
    :width: 600
 
-4.4 Checks
+5.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -424,20 +569,20 @@ The following were closed in this release:
   window at the ports holds under back-pressure (E6),
 - the ECO's own chain report for the scan shift check,
 - both configurations signed off by ``make signoff``,
-- the release 1.0 notes that section 5 gives.
+- the release 1.0 notes that section 6 gives.
 
-4.5 Open items
+5.5 Open items
 --------------
 
-The open items of release 1.0 (section 5.4) hold for release 1.1 as well.
+The open items of release 1.0 (section 6.4) hold for release 1.1 as well.
 The ECO makes ``tap_ready`` to the flags the worst functional setup path at
 TT and FF (+178.5 and +250.7 ps) and the tightest input of the timing model
 at SS (797 of 876 ps), and the deck has seen 56 windows of the ECO layout.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.0 is the block hardened flat on ASAP7 at 1.107 GHz with 31
@@ -452,7 +597,7 @@ routed block.
 
 Release 1.0 is commit 7de5d6a.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The key figures of release 1.0 are listed in the following table.
@@ -469,7 +614,7 @@ Utilization at the floorplan         54.1%                             release_1
 Power at TT, workload                63.1 mW (SRAMs 45.0)              release_1_0
 ===================================  ================================  ============
 
-5.3 Checks
+6.3 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -511,7 +656,7 @@ The following were closed in this release:
 - the floorplan picture,
 - the checked hand-off views and the integration notes.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The following items are open:
