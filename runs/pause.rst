@@ -113,7 +113,7 @@ Setup, func, SS/TT/FF         +36.7/+178.4/      +36.7/+178.2/
 Hold, FF                      +6.6 ps            +7.5 ps
 Static IR drop, VDD/VSS       1.51%/1.57%        1.51%/1.57%
 Power at TT                   66.40 mW           66.40 mW
-Wire length                   n/a                421,229 um
+Wire length                   420,653 um         421,229 um
 frozen: cells added,          n/a                0, 0, 0, 0
 removed, resized, moved
 frozen: nets rerouted         n/a                67 (at most 67)
