@@ -145,3 +145,17 @@ share, slice distance and the spare check with the used list (17 of 17).
 The reset check failed on the base's netlist, which has no
 ``pause_clamped`` (fault reset_x_on_the_base). ``make pause-views`` passed
 114 of 114, with the LEF equal to release 1.0's.
+
+5. Layout deck over the change
+==============================
+
+Sign-off runs the flow's KLayout deck on a draw of 56 of the die's 276
+windows of about 10 um. Six more draws of run pause_2's layout (runs
+pause_drc_1 to pause_drc_6, ``signoff run signoff/genk_ae_112g_pause.toml
+--only drc --seed N`` for N of 1 to 6, about 9 minutes each on 5 threads)
+passed too, with no marker beyond the rule classes that stock blocks
+break. ``scripts/drc_windows.py`` counts the windows that the seven draws
+saw: 160 of 276, and 19 of the 20 windows that overlap the change's pins
+and wiring (x 142 to 181 um, y 78 to 107 um). The window at column 16, row
+11 (x 158 to 168 um, y 105 to 115 um), which holds part of the wiring to the
+read-data register, was not drawn and is unchecked.
