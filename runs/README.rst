@@ -48,6 +48,9 @@ spare_3 (j)                global      +21.5    0        +15.0    0.100 / 4    n
 spare_4 (j)                GDS         +36.7    0        +6.6     0.100 / 4    0 (e)  14,604    42,674
 spare_record (j)           GDS         +36.7    0        +6.6     0.100 / 4    0 (e)  14,604    42,674
 release_1_3 (j)            GDS         +36.7    0        +6.6     0.100 / 4    0 (e)  14,604    42,674
+pause_1 (k)                ECO, GDS    -126.2   -882.8   +9.6     n/a          0 (l)  14,604    42,674
+pause_2 (k)                ECO, GDS    +36.7    0        +7.5     n/a          0 (e)  14,604    42,674
+pause_record (k)           ECO, GDS    +36.7    0        +7.5     n/a          0 (e)  14,604    42,674
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -77,6 +80,13 @@ release_1_3 (j)            GDS         +36.7    0        +6.6     0.100 / 4    0
     spare_record is the sign-off of run spare_4's layout that wrote its
     record, and release_1_3 the clean-checkout release run that repeated
     it. The global-route rows are the flow's own figures, with hold at FF.
+(k) Release 1.4, the metal-only change on the routed base of run spare_4
+    (runs/pause.rst): no cell added, removed, resized or moved, so area and
+    cells are the base's. pause_1 is the flow's own timing (flow
+    parasitics, not signed off), pause_2's figures are those of its sign-off
+    run pause_record, which wrote its record.
+(l) The router's own check of the rerouted nets; the layout was not
+    signed off.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -142,3 +152,9 @@ block's are sign-off's on extracted parasitics.
   decided, its flow figures beside the grade's, its clock tree and hold
   plan, its sign-off and record (run spare_record), own checks, spare check
   and views.
+- ``pause.rst``: the two layouts of release 1.4's metal-only change, the
+  cause and fix of the first one's setup miss, the paths through the change
+  beside the base's, its sign-off and record (run pause_record), own
+  checks, and the deck's windows over the change.
+- ``ci_pause.rst``: CI with release 1.4's checks in a fourth shell, from a
+  fresh clone in a bare environment.
