@@ -248,9 +248,10 @@ SIGNOFF_ARGS ?=
 # on the base (release 1.4), each signed off with its own configuration. The
 # routed DEFs of releases 1.0 to 1.3 are first compared with their recorded
 # sums. The project's own checks and the checks of the hand-off views run
-# even when a command fails, and any failure fails the target.
+# even when a command fails, and any failure fails the target. The change's
+# faults read its list of used spares, so the list is made first.
 signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff spare-final spare-handoff \
-         pause-cases pause-synth pause-final pause-handoff
+         pause-cases pause-synth pause-final pause-handoff $(PAUSE_USED)
 	status=0; \
 	$(MAKE) --no-print-directory def-sums || status=1; \
 	signoff run signoff/genk_ae.toml $(SIGNOFF_ARGS) || status=1; \
