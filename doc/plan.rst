@@ -1276,3 +1276,13 @@ Its reach and capacity are those of the spares left: every standard cell
 lies within 12.2 um of a group's unused flops and gates, and every unit
 keeps at least 13 groups within 40 um, the least being the reset
 synchronizers' 22 flops and 114 gates (run pause_2).
+
+15.7 Release
+------------
+
+Release 1.4 is commit 0a810e3. A clean-checkout ``make signoff`` of that
+commit under the release bars (run release_1_4, runs/release_1_4.rst, 85
+minutes) built all five layouts, found the routed DEFs of releases 1.0 to
+1.3 equal to their recorded sums and the change's equal to run pause_2's,
+and signed off all five configurations with empty pending lists; the own
+checks, the spare checks and the views checks passed on every layout.

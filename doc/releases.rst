@@ -18,13 +18,14 @@ in the following table, newest first.
 =======  ========  ===============================================  ============  =======
 Release  Commit    Content                                          Release run   Time
 =======  ========  ===============================================  ============  =======
+1.4      0a810e3   ``CTRL.pause_clamped``, metal-only on the base   release_1_4   85 min
 1.3      4fc85d0   The 112G grade laid out again with spare cells   release_1_3   56 min
 1.2      aeab3b3   The 112G speed grade at 857 ps                   release_1_2   60 min
 1.1      f787b24   ``SATURATED`` flags, by ECO on the 1.0 layout    release_1_1   40 min
 1.0      7de5d6a   The block at 1.107 GHz                           release_1_0   45 min
 =======  ========  ===============================================  ============  =======
 
-The figures of all four releases against the specification's targets are
+The figures of all five releases against the specification's targets are
 tabulated, with their notes, in the repository's README, section 1.
 
 2. Release 1.4, pausing clamped lanes
@@ -42,6 +43,8 @@ only signal wires and vias on M2 to M7 change, on 67 nets. Its targets are
 the grade's, and its LEF equals release 1.0's. Releases 1.0 to 1.3 are built
 as before, and ``make signoff`` checks that their routed DEFs equal the
 recorded ones (the base's that of runs spare_4 and spare_record).
+
+Release 1.4 is commit 0a810e3.
 
 2.2 Changes
 -----------
@@ -133,6 +136,17 @@ wiring of the rerouted nets.
 
 2.4 Checks
 ----------
+
+``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
+of commit 0a810e3, with an empty build folder and home folder and a PATH of
+the system folders only, built releases 1.0 to 1.3 and the change to GDS,
+found the routed DEFs of 1.0 to 1.3 equal to their records and the
+change's equal to run pause_2's, and ended SIGNOFF PASS for all five
+configurations with empty pending lists, the own checks, the spare checks
+and the views checks passing on every layout, in 85 minutes (run
+release_1_4, runs/release_1_4.rst). The run before it, of commit eed5b9d,
+found 11 of the change's faults unable to run, since ``make signoff`` had
+not yet written the list of used spares that they read.
 
 Run pause_record signed off the change with every check and ``--record``:
 SIGNOFF PASS genk_ae_112g_pause, 30 checks, with 19 of 19 faults caught.

@@ -51,6 +51,7 @@ release_1_3 (j)            GDS         +36.7    0        +6.6     0.100 / 4    0
 pause_1 (k)                ECO, GDS    -126.2   -882.8   +9.6     n/a          0 (l)  14,604    42,674
 pause_2 (k)                ECO, GDS    +36.7    0        +7.5     n/a          0 (e)  14,604    42,674
 pause_record (k)           ECO, GDS    +36.7    0        +7.5     n/a          0 (e)  14,604    42,674
+release_1_4 (k)            ECO, GDS    +36.7    0        +7.5     n/a          0 (e)  14,604    42,674
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -84,7 +85,8 @@ pause_record (k)           ECO, GDS    +36.7    0        +7.5     n/a          0
     (runs/pause.rst): no cell added, removed, resized or moved, so area and
     cells are the base's. pause_1 is the flow's own timing (flow
     parasitics, not signed off), pause_2's figures are those of its sign-off
-    run pause_record, which wrote its record.
+    run pause_record, which wrote its record, and release_1_4 the
+    clean-checkout release run that repeated it.
 (l) The router's own check of the rerouted nets; the layout was not
     signed off.
 
@@ -158,3 +160,8 @@ block's are sign-off's on extracted parasitics.
   checks, and the deck's windows over the change.
 - ``ci_pause.rst``: CI with release 1.4's checks in a fourth shell, from a
   fresh clone in a bare environment.
+- ``release_1_4.rst``: ``make signoff`` under the release bars from a clean
+  checkout of commit 0a810e3, which built releases 1.0 to 1.3 and the
+  change, compared the DEFs of 1.0 to 1.3 with their records and signed off
+  all five, with the run before it and the checks of this release seen to
+  fail.
