@@ -58,3 +58,12 @@ took longer here (323 s against 264 s) with four shells sharing the cores.
 The design check caught 30 of 30 and 20 of 20 mutants on the patched RTL,
 and the comparison found the outputs of all 12 release 1.1 runs equal in
 every cycle.
+
+3. Again on the release record
+==============================
+
+Run ci_pause_2 repeated ``.ci/run`` in the same way on a fresh clone of
+commit f6257f3, which holds release 1.4's commit 0a810e3 and its record. It
+ended with "20 passed, 0 failed" and status 0 in 550 s (9 min 10 s), with
+release 1.4's shell again the last to finish (pause_fn 164 s, pause_same
+44 s, pause_proof 43 s).
