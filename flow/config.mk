@@ -93,6 +93,11 @@ export POST_CTS_TCL           = $(LAYOUT_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE          = $(FUNC_SDC)
 
+# Where the RTL puts a clock gate in front of each macro, a build names the
+# gate's cell here: the gate then serves as the macro's branch driver in
+# place of the buffer. Unset here, so a buffer drives each branch.
+export SRAM_CLOCK_GATE_CELL  ?=
+
 # Tree cells and skew bound (ps)
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW           = 25

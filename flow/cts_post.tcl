@@ -90,6 +90,16 @@ set offset   70.0
 set buffer   [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set branches {}
 
+# A macro behind its own clock gate keeps the gate as branch driver, sized
+# for the clock pin's load and moved to the pin, in place of the buffer.
+if {[dict size $::sram_clock_gates]} {
+  set buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE_CELL)]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 933 "no cell $::env(SRAM_CLOCK_GATE_CELL)"
+  }
+}
+set branch_input [expr {[dict size $::sram_clock_gates] ? "CLK" : "A"}]
+
 foreach name $::sram_clock_pins {
   set inst  [$block findInst $name]
   set pin   [$inst findITerm clk]
@@ -100,11 +110,16 @@ foreach name $::sram_clock_pins {
   }
   set target [expr {$drivers - $offset}]
 
-  set branch_net [odb::dbNet_create $block "sram_clock_$plain"]
-  $branch_net setSigType CLOCK
-  $pin connect $branch_net
-  set cell [odb::dbInst_create $block $buffer "sram_clock_buffer_$plain"]
-  [$cell findITerm Y] connect $branch_net
+  if {[dict exists $::sram_clock_gates $name]} {
+    set cell [$block findInst [dict get $::sram_clock_gates $name]]
+    $cell swapMaster $buffer
+  } else {
+    set branch_net [odb::dbNet_create $block "sram_clock_$plain"]
+    $branch_net setSigType CLOCK
+    $pin connect $branch_net
+    set cell [odb::dbInst_create $block $buffer "sram_clock_buffer_$plain"]
+    [$cell findITerm Y] connect $branch_net
+  }
   lassign [$pin getAvgXY] found pin_x pin_y
   set core [$block getCoreArea]
   set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer getWidth])}]
@@ -125,15 +140,15 @@ foreach name $::sram_clock_pins {
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $near] 0 5] {
     set net [lindex $candidate 1]
-    [$cell findITerm A] connect $net
+    [$cell findITerm $branch_input] connect $net
     estimate_parasitics -placement
     set at [clock_arrival [get_pins "$name/clk"] $slow]
     set miss [expr {abs($at - $target)}]
     if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
-    [$cell findITerm A] disconnect
+    [$cell findITerm $branch_input] disconnect
   }
-  [$cell findITerm A] connect [lindex $best 1]
-  lappend branches [list $name [[lindex $best 1] getName]]
+  [$cell findITerm $branch_input] connect [lindex $best 1]
+  lappend branches [list $name [[lindex $best 1] getName] [$cell getName]]
 }
 global_connect
 estimate_parasitics -placement
@@ -150,6 +165,22 @@ foreach branch $branches {
     set at [clock_arrival [get_pins "$name/clk"] $corner]
     append line [format "  %s %5.1f %5.1f" $corner [expr {[mean_clock_arrival clk $corner] - $at}] \
       [expr {[fanin_arrival $name $corner] - $at}]]
+  }
+  puts $report $line
+}
+
+# Slew at each macro clock pin, whose tables end at 227 ps
+puts $report "macro clock pin slew, rise and fall, greatest (ps), and branch driver"
+foreach branch $branches {
+  lassign $branch name net driver
+  set line [format "%-38s %-16s" [string map {\\ {}} $name] [[[$block findInst $driver] getMaster] getName]]
+  foreach corner $corners {
+    with_output_to_variable text { report_slews -scenes $corner -digits 1 [get_pins "$name/clk"] }
+    set worst ""
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]} $text] {
+      if {$worst eq "" || $value > $worst} { set worst $value }
+    }
+    append line [format "  %s %5s" $corner $worst]
   }
   puts $report $line
 }
