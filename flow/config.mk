@@ -98,8 +98,9 @@ export FUNC_SDC_FILE          = $(FUNC_SDC)
 # place of the buffer. Unset here, so a buffer drives each branch.
 export SRAM_CLOCK_GATE_CELL  ?=
 
-# Tree cells and skew bound (ps)
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+# Tree cells, the root's, and skew bound (ps)
+export CTS_BUF_LIST          ?= BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF          ?= $(CTS_BUF_LIST)
 export CTS_MAX_SKEW           = 25
 
 # Repairs aim past zero, because sign-off's extracted timing can read a few
@@ -113,6 +114,12 @@ export SETUP_SLACK_MARGIN     ?= 5
 # that miss it after the tree and after global routing are swapped to SLVT,
 # which has the same footprints, before sizing. Unset here, so no swap.
 export SLVT_SWAP_MARGIN       ?=
+
+# Power recovery after the repair: the share of paths with slack that give
+# it up for power, and the setup slack (ps) that they keep. Unset here, so
+# no recovery.
+export POWER_RECOVER_PERCENT  ?=
+export POWER_RECOVER_MARGIN   ?= 20
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -204,6 +204,16 @@ if {[info exists ::env(SLVT_SWAP_MARGIN)] && $::env(SLVT_SWAP_MARGIN) ne ""} {
 
 set before [llength [$block getInsts]]
 repair_timing_helper
+
+# With a recovery share set, cells on paths with setup slack beyond the
+# margin are sized down or taken back to LVT for power, and hold is
+# repaired again on the smaller cells.
+if {[info exists ::env(POWER_RECOVER_PERCENT)] && $::env(POWER_RECOVER_PERCENT) ne ""} {
+  estimate_parasitics -placement
+  repair_timing -recover_power $::env(POWER_RECOVER_PERCENT) -setup_margin $::env(POWER_RECOVER_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
