@@ -238,20 +238,22 @@ include grade/grade.mk
 include spare/spare.mk
 include eco/pause/pause.mk
 include eco/pause/picture.mk
+include eco/power/power.mk
 
 -include scripts/checks.mk
 
 SIGNOFF_ARGS ?=
 
 # Release 1.0, the release 1.1 ECO on its routed database, the 112G grade
-# (release 1.2), the spare-cell base (release 1.3) and the metal-only change
-# on the base (release 1.4), each signed off with its own configuration. The
-# routed DEFs of releases 1.0 to 1.3 are first compared with their recorded
-# sums. The project's own checks and the checks of the hand-off views run
-# even when a command fails, and any failure fails the target. The change's
-# faults read its list of used spares, so the list is made first.
+# (release 1.2), the spare-cell base (release 1.3), the metal-only change
+# on the base (release 1.4) and the grade's low-power layout (release 1.5),
+# each signed off with its own configuration. The routed DEFs of releases
+# 1.0 to 1.4 are first compared with their recorded sums. The project's own
+# checks and the checks of the hand-off views run even when a command
+# fails, and any failure fails the target. The change's faults read its
+# list of used spares, so the list is made first.
 signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff spare-final spare-handoff \
-         pause-cases pause-synth pause-final pause-handoff $(PAUSE_USED)
+         pause-cases pause-synth pause-final pause-handoff $(PAUSE_USED) power-final power-handoff
 	status=0; \
 	$(MAKE) --no-print-directory def-sums || status=1; \
 	signoff run signoff/genk_ae.toml $(SIGNOFF_ARGS) || status=1; \
@@ -271,19 +273,25 @@ signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff
 	$(MAKE) --no-print-directory pause-own-checks || status=1; \
 	$(MAKE) --no-print-directory pause-spare-check || status=1; \
 	$(MAKE) --no-print-directory pause-views || status=1; \
+	signoff run signoff/genk_ae_112g_power.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory power-own-checks || status=1; \
+	$(MAKE) --no-print-directory power-spare-check || status=1; \
+	$(MAKE) --no-print-directory power-views || status=1; \
 	exit $$status
 
-# Releases 1.0 to 1.3 rebuild byte for byte: their routed DEFs against the
+# Releases 1.0 to 1.4 rebuild byte for byte: their routed DEFs against the
 # SHA-256 sums of the release records, 1.0 and 1.1 from release 1.1's, the
-# grade from release 1.2's (runs grade_first and grade_record) and the base
-# from release 1.3's (runs spare_4 and spare_record)
-def-sums: $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) spare-final
+# grade from release 1.2's (runs grade_first and grade_record), the base
+# from release 1.3's (runs spare_4 and spare_record) and the change from
+# release 1.4's (runs pause_2 and pause_record)
+def-sums: $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) spare-final pause-final
 	python3 scripts/check_def_sums.py --record runs/release_1_1.rst --record runs/release_1_2.rst \
-	  --record runs/release_1_3.rst \
+	  --record runs/release_1_3.rst --record runs/release_1_4.rst \
 	  --file "release 1.0 routed DEF (base/6_final.def)" $(FINAL_DEF) \
 	  --file "ECO final DEF (eco/6_final.def)" $(ECO_FINAL_DEF) \
 	  --file "grade routed DEF (grade base/6_final.def)" $(GRADE_FINAL_DEF) \
-	  --file "base routed DEF (spare base/6_final.def)" $(SPARE_FINAL_DEF)
+	  --file "base routed DEF (spare base/6_final.def)" $(SPARE_FINAL_DEF) \
+	  --file "change routed DEF (pause/6_final.def)" $(PAUSE_FINAL_DEF)
 
 # The hand-off views against the RTL, the pin script and the final layout
 views: $(HANDOFF_DIR)/genk_ae.lef
