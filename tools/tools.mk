@@ -42,7 +42,7 @@ LAYOUT_DONT_USE   = $(strip *x1p*_ASAP7* $(LAYOUT_WEAK_CELLS) ICG* DFFHQx4* DFFL
 # The tree builder's own options replace the stock ones. It spends skew on
 # timing unless -max_skew bounds it. The buffer lists and the bound come
 # from the layout settings, so they are left for the flow's make to expand.
-LAYOUT_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -root_buf $$(CTS_ROOT_BUF) -max_skew $$(CTS_MAX_SKEW)
+LAYOUT_CTS_ARGS = -buf_list {$$(CTS_BUF_LIST)} -root_buf $$(CTS_ROOT_BUF) -max_skew $$(CTS_MAX_SKEW)
 
 # The router runs on more threads than the other steps.
 ROUTE_THREADS ?= 8
