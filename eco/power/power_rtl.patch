@@ -1,3 +1,32 @@
+diff -ruN a/rtl/ae_capture.sv b/rtl/ae_capture.sv
+--- a/rtl/ae_capture.sv
++++ b/rtl/ae_capture.sv
+@@ -104,10 +104,24 @@
+     port_valid_q <= cap_valid && !rst;
+     port_first_q <= cap_first;
+     port_lane_q  <= cap_lane;
+-    port_data_q  <= cap_data;
+     req_seen_q   <= req_q;
+   end
+ 
++  // The data word is read only behind port_valid_q, so its register loads
++  // only with cap_valid high and keeps its clock off on idle cycles.
++  logic port_clk;
++
++  ae_clock_gate u_port_gate (
++    .clk         (clk),
++    .enable      (cap_valid),
++    .test_enable (scan_en),
++    .gated_clk   (port_clk)
++  );
++
++  always_ff @(posedge port_clk) begin
++    port_data_q <= cap_data;
++  end
++
+   // ===========================================================================
+   // Accepted-word rule
+   // ===========================================================================
 diff -ruN a/rtl/ae_coef_store.sv b/rtl/ae_coef_store.sv
 --- a/rtl/ae_coef_store.sv
 +++ b/rtl/ae_coef_store.sv
