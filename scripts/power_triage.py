@@ -142,8 +142,7 @@ def tree_levels(design, masters, clocked):
                     if cell in net_of_output:
                         following.append(net_of_output[cell])
                 elif pin in ("CLK", "clk") and not TREE_CELL.match(master):
-                    sinks["gate" if CLOCK_GATE.match(master) else "macro" if master.startswith("fakeram")
-                          else "register"] += 1
+                    sinks["macro" if master.startswith("fakeram") else "register"] += 1
         levels.append((cells, sinks))
         nets = following
     return levels, loads_of, net_of_output
@@ -304,17 +303,16 @@ def main():
     for number, (cells, sinks) in enumerate(levels):
         power = sum(rows[c][4] for c in cells if c in rows)
         gates = sum(1 for c in cells if CLOCK_GATE.match(masters.get(c, "")))
-        level_rows.append([number, len(cells) - gates, gates, sinks["register"], sinks["gate"], sinks["macro"],
-                           f"{power:.3f}"])
+        level_rows.append([number, len(cells) - gates, gates, sinks["register"], sinks["macro"], f"{power:.3f}"])
         for cell in cells:
             if CLOCK_GATE.match(masters.get(cell, "")) or cell not in net_of_output:
                 continue
             loads = len(loads_of[net_of_output[cell]])
             fanouts["1-4" if loads <= 4 else "5-8" if loads <= 8 else "9-16" if loads <= 16 else "17-32"
                     if loads <= 32 else "33+"] += 1
-    table("The clk tree by level from the port: tree cells and clock gates on the level, the clock pins that "
-          "the level's nets reach, and the level's cell power (mW).",
-          ["level", "buffers", "gates", "register pins", "gate pins", "macro pins", "mW"], level_rows, out)
+    table("The clk tree by level from the port: tree cells and clock gates on the level, the register and "
+          "macro clock pins that the level's nets reach, and the level's cell power (mW).",
+          ["level", "buffers", "gates", "register pins", "macro pins", "mW"], level_rows, out)
     table("Tree buffers by the pins that each drives.", ["pins", "buffers"],
           [[band, fanouts[band]] for band in ("1-4", "5-8", "9-16", "17-32", "33+")], out)
     if out is not sys.stdout:

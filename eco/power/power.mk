@@ -26,9 +26,12 @@ POWER_HANDOFF   = $(POWER_PNR)/handoff
 # but barred from every repair except the swap step.
 POWER_VARS = BUILD_DIR=$(POWER_BUILD) RTL_FILES="$(POWER_RTL)" \
              SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=constraints/genk_ae_112g_shift.sdc \
-             LAYOUT_CONFIG=eco/power/config.mk LAYOUT_DONT_USE_MORE='*_ASAP7_75t_SL' \
+             LAYOUT_CONFIG=eco/power/config.mk LAYOUT_DONT_USE_MORE='*_ASAP7_75t_SL $(POWER_DONT_USE)' \
              PLACE_INPUTS_MORE=flow/spare_groups.tcl SPARE_GROUPS=$(POWER_PLAN) \
              HANDOFF_VT='LVT SLVT' SIGNOFF_CONFIG=$(POWER_CONFIG)
+
+# Cells that repair may not pick, beyond SLVT
+POWER_DONT_USE ?=
 
 power_make = $(MAKE) --no-print-directory $(POWER_VARS)
 
@@ -87,3 +90,29 @@ power-spare-check: power-final
 	python3 scripts/check_spares.py --def $(POWER_FINAL_DEF) --groups $(POWER_PLAN) \
 	  --sites $(POWER_PNR)/slice_sites.tsv --chains $(POWER_REPORTS)/scan_chains.txt \
 	  --figures $(POWER_REPORTS)/spare_figures.txt
+
+# ---------------------------------------------------------------------------
+# Picture of the layout with the clock gates of the release marked
+# ---------------------------------------------------------------------------
+
+POWER_GATE_CELLS  = $(POWER_BUILD)/gate_cells.txt
+POWER_GATE_NETS   = $(POWER_BUILD)/gate_nets.txt
+POWER_GATE_NAMES  = u_clock_gate.u_icg|u_port_gate.u_icg
+
+$(POWER_GATE_CELLS): $(POWER_FINAL_DEF)
+	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$2 ~ /$(POWER_GATE_NAMES)/ { print $$2 }' \
+	  $< > $@
+	test $$(wc -l < $@) -eq 10
+
+# The nets on the gates' clock pins: each macro's branch and the tree nets
+# that feed the gates
+$(POWER_GATE_NETS): $(POWER_FINAL_DEF)
+	awk '/^NETS/ { on = 1 } /^END NETS/ { on = 0 } on && $$1 == "-" { net = $$2 } \
+	  on && /($(POWER_GATE_NAMES)) G?CLK / { print net }' $< | sort -u > $@
+	test -s $@
+
+doc/power.png: $(POWER_GATE_CELLS) $(POWER_GATE_NETS) flow/floorplan_picture.py eco/power/power.mk
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(POWER_FINAL_DEF) --sites $(POWER_PNR)/slice_sites.tsv \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --mark $(POWER_GATE_CELLS) --mark-label "clock gates of release 1.5" \
+	  --wires $(POWER_GATE_NETS) \
+	  --title "genk_ae release 1.5: macro and capture-port clock gates with their clock nets" $@
