@@ -44,20 +44,21 @@ check eco_fn signoff_partial signoff run -j $threads signoff/genk_ae_saturated.t
 check model python3 -m pytest -q tests
 
 # ---------------------------------------------------------------------------
-# Flow through placement: release 1.0, and beside it the 112G grade and the
-# spare-cell base
+# Flow through placement: release 1.0, and beside it the 112G grade, the
+# spare-cell base and the grade's low-power layout
 # ---------------------------------------------------------------------------
 
 # While the sources of the grade and the base are release 1.1's, their
-# bench, mutants and coverage are those above. Each adds its design check,
-# its flow through placement with the floorplan, scan and constraint checks
-# (the base's with the spares counted into the utilization and its spare
-# check on the placed layout), the proof of its placed netlist against the
-# release 1.1 sources, and its early check. Each runs in a shell of its own
-# beside release 1.0's, on $threads threads, and reports when all are done.
+# bench, mutants and coverage are those above; release 1.5's are in a shell
+# below. Each adds its design check, its flow through placement with the
+# floorplan, scan and constraint checks (the base's and release 1.5's with
+# the spares counted into the utilization and the spare check on the placed
+# layout), the proof of its placed netlist against its sources, and its
+# early check. Each runs in a shell of its own beside release 1.0's, on
+# $threads threads, and reports when all are done.
 # side_checks NAME CONFIG: NAME is the make prefix and names the count
 side_checks() {
-  local name=$1 config=$2
+  local name=$1 config=$2 begin=$SECONDS
   passed=0
   failed=0
   failures=""
@@ -66,9 +67,10 @@ side_checks() {
   check ${name}_flow make --no-print-directory $name-flow-ci THREADS=$threads
   check ${name}_equiv make --no-print-directory $name-equivalence THREADS=$threads
   check ${name}_early signoff_partial make --no-print-directory $name-early THREADS=$threads SIGNOFF_CORES=$threads
+  echo "shell $name: $((SECONDS - begin)) s from $begin s to $SECONDS s"
   echo "$passed $failed$failures" > build/ci/$name.count
 }
-sides="grade:signoff/genk_ae_112g.toml spare:signoff/genk_ae_112g_spare.toml"
+sides="grade:signoff/genk_ae_112g.toml spare:signoff/genk_ae_112g_spare.toml power:signoff/genk_ae_112g_power.toml"
 side_pids=""
 for side in $sides; do
   rm -f build/ci/${side%%:*}.count
@@ -81,6 +83,7 @@ done
 # runs on its sources compared cycle for cycle, and the proof of its
 # synthesized netlist against its RTL run in a shell of their own.
 pause_checks() {
+  local begin=$SECONDS
   passed=0
   failed=0
   failures=""
@@ -89,6 +92,7 @@ pause_checks() {
     --only lock,design,bench,mutants,coverage --out build/ci/signoff_pause_fn
   check pause_same make --no-print-directory pause-same
   check pause_proof make --no-print-directory pause-proof THREADS=$threads
+  echo "shell pause: $((SECONDS - begin)) s from $begin s to $SECONDS s"
   echo "$passed $failed$failures" > build/ci/pause.count
 }
 rm -f build/ci/pause.count
@@ -96,11 +100,33 @@ pause_checks > build/ci/pause.out 2>&1 &
 side_pids="$side_pids $!"
 sides="$sides pause:"
 
+# Release 1.5 has sources of its own too: release 1.4's with the macro clock
+# gates. Its bench, mutants and coverage, and its runs compared cycle for
+# cycle with release 1.4's at every output but scan_out, in a shell of their
+# own; its design check, flow, proof and early check are a side above.
+power_checks() {
+  local begin=$SECONDS
+  passed=0
+  failed=0
+  failures=""
+  check power_src make --no-print-directory power-src pause-cases
+  check power_fn signoff_partial signoff run -j $threads signoff/genk_ae_112g_power.toml \
+    --only lock,design,bench,mutants,coverage --out build/ci/signoff_power_fn
+  check power_same make --no-print-directory power-same
+  echo "shell power_fn: $((SECONDS - begin)) s from $begin s to $SECONDS s"
+  echo "$passed $failed$failures" > build/ci/power_fn.count
+}
+rm -f build/ci/power_fn.count
+power_checks > build/ci/power_fn.out 2>&1 &
+side_pids="$side_pids $!"
+sides="$sides power_fn:"
+
 check flow make flow-ci THREADS=$threads
 check equivalence make equivalence THREADS=$threads
 
 check early signoff_partial make --no-print-directory early THREADS=$threads SIGNOFF_CORES=$threads
 check own make --no-print-directory -f scripts/checks.mk own-checks THREADS=$threads
+echo "shell main: $SECONDS s"
 
 # Each side's shell counts its own checks
 wait $side_pids
