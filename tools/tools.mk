@@ -40,9 +40,12 @@ LAYOUT_DONT_USE   = $(strip *x1p*_ASAP7* $(LAYOUT_WEAK_CELLS) ICG* DFFHQx4* DFFL
 # hook may use; none by default.
 
 # The tree builder's own options replace the stock ones. It spends skew on
-# timing unless -max_skew bounds it. The buffer lists and the bound come
-# from the layout settings, so they are left for the flow's make to expand.
-LAYOUT_CTS_ARGS = -buf_list {$$(CTS_BUF_LIST)} -root_buf $$(CTS_ROOT_BUF) -max_skew $$(CTS_MAX_SKEW)
+# timing unless -max_skew bounds it, and aims the leaves at the library's
+# slew unless -max_slew gives another. The buffer lists, the bound and the
+# leaves' aim come from the layout settings, so they are left for the
+# flow's make to expand.
+LAYOUT_CTS_ARGS = -buf_list {$$(CTS_BUF_LIST)} -root_buf $$(CTS_ROOT_BUF) -max_skew $$(CTS_MAX_SKEW) \
+                  $$(if $$(CTS_LEAF_SLEW),-max_slew $$(CTS_LEAF_SLEW))
 
 # The router runs on more threads than the other steps.
 ROUTE_THREADS ?= 8
