@@ -103,6 +103,10 @@ export CTS_BUF_LIST          ?= BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF          ?= $(CTS_BUF_LIST)
 export CTS_MAX_SKEW           = 25
 
+# Slew (ps) that the tree's leaves aim at on the register clock pins; the
+# library's pace by default
+export CTS_LEAF_SLEW         ?=
+
 # Repairs aim past zero, because sign-off's extracted timing can read a few
 # ps worse than the flow's estimates, hold at the fast corner most of all.
 # The pass-through inputs bind hold at FF, and sign-off reads them about

@@ -23,6 +23,6 @@ export SRAM_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # Sign-off holds the clock pins' slew to 60 ps at TT.
 export CTS_BUF_LIST  = BUFx6f_ASAP7_75t_L
 export CTS_ROOT_BUF  = BUFx12f_ASAP7_75t_L
-export CTS_SINK_ARGS = -max_slew 55
+export CTS_LEAF_SLEW = 55
 
 include $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(POWER_LAYOUT_DIR)))))/spare/config.mk
