@@ -32,11 +32,11 @@ sdc  = ["constraints/genk_ae_112g_shift.sdc"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["eco/power/models/fakeram_256x128.sv"]
+model = ["eco/power/models/scan_mode.sv", "eco/power/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["eco/power/models/fakeram7_256x32.sv"]
+model = ["eco/power/models/scan_mode.sv", "eco/power/models/fakeram7_256x32.sv"]
 
 # ---------------------------------------------------------------------------
 # Ports that the specification ignores

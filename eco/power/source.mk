@@ -40,6 +40,8 @@ $(POWER_SRC)/applied: $(POWER_DIR)/src.sha
 	find $(POWER_SRC)/tb -name '*.f' | sort | xargs sed -i \
 	  -e 's|^\($(PAUSE_SRC)/\)\?tb/models/\(fakeram[0-9a-z_]*\.sv\)$$|eco/power/models/\2|' \
 	  -e 's|^$(PAUSE_SRC)/|$(POWER_SRC)/|'
+	find $(POWER_SRC)/tb -name '*.f' | sort | xargs sed -i \
+	  -e '0,/^eco\/power\/models\/fakeram/s//eco\/power\/models\/scan_mode.sv\n&/'
 	for list in $$(find $(POWER_SRC)/tb -name '*.f' | sort); do \
 	  if grep -n -e '^$(PAUSE_SRC)/' -e '^tb/models/' $$list; then echo "$$list: names release 1.4's files"; exit 1; fi; \
 	  for model in $(POWER_MODELS); do \

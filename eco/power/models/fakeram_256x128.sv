@@ -35,7 +35,7 @@ module fakeram_256x128 (
   // in front of the macro is open when it should be shut. Shift opens every
   // gate, and X on either signal comes before reset, so neither is flagged.
   always @(posedge clk) begin
-    if (ce_in === 1'b0 && genk_ae.scan_en === 1'b0) begin
+    if (ce_in === 1'b0 && genk_ae_scan_mode::scan_en === 1'b0) begin
       idle_edges++;
       $error("%m: clock edge with ce_in low in a functional cycle at time %0t (%0d so far)", $time, idle_edges);
     end
