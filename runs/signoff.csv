@@ -47,6 +47,23 @@ genk_ae_112g_pause,setup_slack_ns,0.036669
 genk_ae_112g_pause,synth_cells,35628
 genk_ae_112g_pause,timed_endpoints,38100
 genk_ae_112g_pause,wire_length_um,421229
+genk_ae_112g_power,bench_analysis_cycles,1024
+genk_ae_112g_power,bench_latency_cycles,777
+genk_ae_112g_power,bench_round_cycles,8192
+genk_ae_112g_power,cell_area_um2,7064.35
+genk_ae_112g_power,cell_power_mw,17.8257
+genk_ae_112g_power,core_area_um2,25340.9
+genk_ae_112g_power,die_area_um2,26074.9
+genk_ae_112g_power,excepted_endpoints,344
+genk_ae_112g_power,exceptions,14
+genk_ae_112g_power,hold_slack_ns,0.010883
+genk_ae_112g_power,max_delays_ns,0.857
+genk_ae_112g_power,period_ns,0.857
+genk_ae_112g_power,power_mw,39.4605
+genk_ae_112g_power,setup_slack_ns,0.040721
+genk_ae_112g_power,synth_cells,36121
+genk_ae_112g_power,timed_endpoints,38116
+genk_ae_112g_power,wire_length_um,408249
 genk_ae_112g_spare,bench_analysis_cycles,1024
 genk_ae_112g_spare,bench_latency_cycles,777
 genk_ae_112g_spare,bench_round_cycles,8192
