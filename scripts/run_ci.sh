@@ -70,6 +70,11 @@ side_checks() {
   echo "shell $name: $((SECONDS - begin)) s from $begin s to $SECONDS s"
   echo "$passed $failed$failures" > build/ci/$name.count
 }
+# The copies of releases 1.4 and 1.5 are made here, before the shells that
+# read them start
+check pause_src make --no-print-directory pause-cases
+check power_src make --no-print-directory power-src
+
 sides="grade:signoff/genk_ae_112g.toml spare:signoff/genk_ae_112g_spare.toml power:signoff/genk_ae_112g_power.toml"
 side_pids=""
 for side in $sides; do
@@ -78,16 +83,15 @@ for side in $sides; do
   side_pids="$side_pids $!"
 done
 
-# Release 1.4 has sources of its own: the release 1.1 copy with the pause
-# patch. Its bench with the new runs, mutants and coverage, the release 1.1
-# runs on its sources compared cycle for cycle, and the proof of its
-# synthesized netlist against its RTL run in a shell of their own.
+# Release 1.4 has sources of its own, made above: the release 1.1 copy with
+# the pause patch. Its bench with the new runs, mutants and coverage, the
+# release 1.1 runs on its sources compared cycle for cycle, and the proof of
+# its synthesized netlist against its RTL run in a shell of their own.
 pause_checks() {
   local begin=$SECONDS
   passed=0
   failed=0
   failures=""
-  check pause_src make --no-print-directory pause-cases
   check pause_fn signoff_partial signoff run -j $threads signoff/genk_ae_112g_pause.toml \
     --only lock,design,bench,mutants,coverage --out build/ci/signoff_pause_fn
   check pause_same make --no-print-directory pause-same
@@ -100,16 +104,16 @@ pause_checks > build/ci/pause.out 2>&1 &
 side_pids="$side_pids $!"
 sides="$sides pause:"
 
-# Release 1.5 has sources of its own too: release 1.4's with the macro clock
-# gates. Its bench, mutants and coverage, and its runs compared cycle for
-# cycle with release 1.4's at every output but scan_out, in a shell of their
-# own; its design check, flow, proof and early check are a side above.
+# Release 1.5 has sources of its own too, made above: release 1.4's with the
+# clock gates. Its bench, mutants and coverage, and its runs compared cycle
+# for cycle with release 1.4's at every output but scan_out, run in a shell
+# of their own; its design check, flow, proof and early check are a side
+# above.
 power_checks() {
   local begin=$SECONDS
   passed=0
   failed=0
   failures=""
-  check power_src make --no-print-directory power-src pause-cases
   check power_fn signoff_partial signoff run -j $threads signoff/genk_ae_112g_power.toml \
     --only lock,design,bench,mutants,coverage --out build/ci/signoff_power_fn
   check power_same make --no-print-directory power-same
