@@ -289,3 +289,52 @@ signoff/genk_ae_112g_pause.toml.
      - minor
      - The come-back tests run with only the freed lane eligible and again with five lanes in round-robin order; the same-cycle case stays the register file's assertion that the set wins
      - The bench's pause run (lane 2 back after a W1C clear and after ``pause_clamped`` is cleared; five lanes in round robin), and the assertion in ae_saturated, which the fault pause_saturated_clear_wins breaks
+
+The plan of release 1.5, the grade's low-power layout (plan, section 16),
+was reviewed before any work on it, and read a second time at the same
+time, which found L2, L3 and L4 again and L6 besides. The reviewer's
+figures were checked against the kit's Liberty files: the macro clock pin
+is 25 fF, its tables end at 227 ps of slew, and the kit has clock gates from
+one-x to eight-x. The findings are listed in the following table. Sign-off
+items are those of the release's configuration,
+signoff/genk_ae_112g_power.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A one-x clock gate as the branch driver of a macro's 25 fF clock pin, with about 3 fF of wire, gives about 325 ps of slew at SS, past the macro's 227 ps tables, on all nine macros; the tree builder does not size a gate, and repair leaves clock nets alone
+     - serious
+     - With ``SRAM_CLOCK_GATE_CELL`` set to ICGx4_ASAP7_75t_L, flow/cts_post.tcl sizes each macro's gate to the four-x cell, places it at the macro's clock pin and hangs it on the tree net nearest the 70 ps lead, so that the lead and hold plan are derived with the gate's delay; the branch report gives each macro clock pin's slew at each corner
+     - The branch report of run power_12 (61.2 to 62.0 ps of slew at SS and 28.9 to 29.6 ps at FF, 52.2 to 60.4 ps ahead of the earliest driving register at SS), and sign-off's slack and electrical checks at SS, TT and FF (macro input hold +10.9 ps at FF, run power_record)
+   * - L2
+     - The plan's CI named only the release's design check, flow, proof and early check, though its sources differ from release 1.4's; a gate enabled from the next-state chip enable loses the access edge and corrupts data, and the proof compares the netlist with that same RTL
+     - serious
+     - CI runs the release's bench, mutants and coverage on its RTL and ``make power-same`` in a shell of their own, beside its design check, flow through placement, proof and early check; each shell prints its time
+     - CI's shells ``power`` and ``power_fn`` (scripts/run_ci.sh), and the fault power_gate_opens_late, which fails the bench on the models' flag and, with the plain models, on data ("tap: lane 0 burst 0 transfer 0 expected addr 00 value 3c5, seen addr 00 value 1db")
+   * - L3
+     - Power goals in the release's own configuration could be changed with no lock check seeing it
+     - minor
+     - The locked signoff/genk_ae_112g_power.limits.toml includes the grade's limits and holds both goals, the standard cells' as an absolute 18.07 mW (95% of release 1.4's 19.03 mW)
+     - Sign-off's lock check and the goals of run power_record (``power_mw`` 39.46 of at most 48.0, ``cell_power_mw`` 17.83 of at most 18.07)
+   * - L4
+     - In shift every gate is open by its test enable while the chip-enable register carries chain data, so a model that flags an edge with the enable low fails the scan shift simulation; a gate that closes a cycle late adds an edge that the macro ignores, so the bench passes
+     - minor
+     - The release's macro models flag such an edge only with ``scan_en`` low, read from a package variable that a probe bound into ``genk_ae`` drives (eco/power/models/scan_mode.sv); faults for the gate stuck open and for the gate closing late
+     - The faults power_gate_enable_high and power_gate_closes_late failing the bench on the models' flag, and the scan shift simulation through all 16 chains on the release's layout (own checks)
+   * - L5
+     - The timing targets read as 0.857 ns in both modes, and a shift constraint written from that line would hold the 2.0 ns scan port budgets to a 0.857 ns period
+     - minor
+     - ``clk`` is 0.857 ns in the functional mode and 5.0 ns in scan shift, with the grade's constraints files
+     - Sign-off's timing of the release in both modes under the grade's locked clocks (run power_record: setup +503.8 ps at SS in shift, on ``rst_n`` into the core reset synchronizer)
+   * - L6
+     - On a final netlist ``scan_out`` carries the last flop of each chain, which depends on the stitching, and registers before the synchronized reset differ between netlist and RTL, so a comparison of every port from cycle 0 fails in the first cycles
+     - minor
+     - Each run on release 1.5's RTL is compared with the same run on release 1.4's RTL, at every output but ``scan_out``, from the first edge of each clock after both resets are first released (eco/power/port_trace.sv); the netlists are held to the bench itself
+     - ``make power-same``: 12 runs equal over 1,005,300 cycles, seen to fail on a one-cycle shift of ``cap_req`` (12 of 12 runs differ) and on a missing trace; sign-off's gate-level bench on the final netlist

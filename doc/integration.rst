@@ -354,3 +354,70 @@ Specification, section 5.2). Software written for release 1.3 that writes
 - A core reset clears the bit; an APB reset alone keeps it.
 - Both bits are written together with ``pstrb[0]``, so a write that sets
   ``enable`` writes ``pause_clamped`` too; a read-modify-write keeps it.
+
+14. Release 1.5, power recovery
+===============================
+
+Release 1.5 is release 1.4's function, ``pause_clamped`` included,
+synthesized and laid out again for less power (plan, section 16). For the
+chip it has release 1.4's clock, constraints, ports, pins, macros, supply
+pins, grid and spare groups, and a LEF equal to release 1.0's shape for
+shape, so it drops into the same slot. Its cells, wiring, scan chains and
+timing are its own. Figures come from run power_record, the sign-off of the
+layout of run power_12 (runs/power.rst).
+
+The block's power at TT on the workload is given in the following table,
+beside release 1.4's.
+
+=================================  ===========  ===========
+Figure                             Release 1.4  Release 1.5
+=================================  ===========  ===========
+Power at TT, workload              66.40 mW     39.46 mW
+Macro estimates (constant)         17.92 mW     17.92 mW
+Macro Liberty power                29.46 mW     3.72 mW
+Standard cells                     19.03 mW     17.83 mW
+Static drop, VDD                   1.51%        1.52%
+Static drop, VSS                   1.57%        1.48%
+=================================  ===========  ===========
+
+The macro figures rest on the specification's estimates and the kit's
+typical-only models, which charge the clock pin's energy on every edge. A
+compiled SRAM that gates its own internal clock with its enable would
+already save much of the macros' share, so the standard cells' figure is
+given beside the total. The static drop was judged with the macros at the
+same estimates as before.
+
+Each macro's clock now comes through a clock gate placed at its clock pin
+and enabled by the macro's registered chip enable, so a macro sees an edge
+only in a cycle that accesses it. ``scan_en`` opens every gate, so in scan
+shift the macros are clocked on every cycle as before. The capture unit's
+160 data registers load only in cycles with ``cap_valid`` at 1. The block
+never reads a word sampled with ``cap_valid`` at 0 (Genk-AE Interface
+Specification, section 3.2), so nothing changes at the capture port. No
+port, pin, crossing or reset changes.
+
+``make power-handoff`` writes the release's views into
+build/power/genk_ae/handoff/, with the files of section 2 and the grade's
+constraints (genk_ae_112g_func.sdc and genk_ae_112g_shift.sdc). The timing
+models are written at 857 ps with LVT and SLVT read (606 of the release's
+cells are SLVT). The scan chains are stitched anew and hold the
+126 spare flops, so their order and lengths (588 stages on the longest core
+chain) come from the release's routed netlist.
+
+The release's mean clock arrivals are given in the following table.
+
+=====  ========  ========  ========
+Clock  SS (ps)   TT (ps)   FF (ps)
+=====  ========  ========  ========
+clk    239.2     174.3     137.9
+pclk   95.8      70.8      56.8
+=====  ========  ========  ========
+
+With these arrivals the models meet every budget in the release's check of
+the views, against 830 ps on ``clk``. The tightest input setup at SS is
+``scan_in[2]`` on the 452 ps budget (702.0 of 830 ps), then ``tap_ready`` on
+the 407 ps budget (680.7 ps). The tightest input hold at FF is
+``pt_in_data[294]`` (113.6 ps of hold against 129.9 ps, the arrival less the
+8 ps uncertainty). The arrival on ``clk`` at SS is 41.8 ps later than
+release 1.4's (197.4 ps), so the chip's tree must bring its own port
+registers to the new figures (section 6).

@@ -1286,3 +1286,289 @@ minutes) built all five layouts, found the routed DEFs of releases 1.0 to
 1.3 equal to their recorded sums and the change's equal to run pause_2's,
 and signed off all five configurations with empty pending lists; the own
 checks, the spare checks and the views checks passed on every layout.
+
+
+16. Release 1.5: power recovery of the 112G grade
+=================================================
+
+Release 1.4 draws 66.4 mW at TT on the workload, the most of any release,
+and the 64 engines of a chip make that 4.2 W. Release 1.5 is release 1.4's
+function, ``pause_clamped`` included, synthesized and laid out again for
+less power. It keeps the grade's constraints (``clk`` at 0.857 ns in the
+functional mode and 5.0 ns in scan shift), floorplan, pins, macro places,
+grid and slice scripts, and the base's spare step with its 63 groups, so it
+drops into the same slot and takes later metal-only changes like the base.
+It is not a metal-only change. Releases 1.0 to 1.4 are built as before, and
+``make signoff`` checks that their routed DEFs equal the recorded ones.
+
+16.1 Where the power went
+-------------------------
+
+Sign-off's power is the Liberty power of every instance at TT with the
+workload's activity, plus the specification's macro estimates (3.162 mW a
+wide bank and 1.054 mW a narrow one), which are constant.
+scripts/power_triage.py splits a sign-off run's figure by kind, unit,
+register group and tree level and fails unless the parts add up to the
+total. Release 1.4's figure is split in the following table
+(runs/power_triage_1_4.txt).
+
+=========================  ======  ======
+Part                       mW      Share
+=========================  ======  ======
+Macro clock energy         28.25   42.5%
+Macro, other Liberty       1.21    1.8%
+Macro estimates            17.92   27.0%
+Clock tree                 3.66    5.5%
+Registers                  7.76    11.7%
+Clock gates                0.18    0.3%
+Combinational              7.43    11.2%
+Total                      66.40   100%
+Of which standard cells    19.03   28.7%
+=========================  ======  ======
+
+The macro models charge 1.345 pJ on every edge of the clock pin, whatever
+``ce_in`` is, and every macro was clocked on every cycle. On the workload
+the bank pairs' chip enables are high on 9.6% of the cycles and the
+coefficient store's on 3.3%, against the 25% and about 5% that the plan
+assumed. Of the standard cells, the 776 pass-through flops (2.13 mW) and the
+160 data flops of the capture port (0.40 mW) are the only large register
+groups clocked on every cycle. The tree's 645 BUFx12f draw 3.66 mW, 2.11 mW
+of it in the 429 leaf buffers, which drive about 19 registers each.
+
+16.2 Gated clocks
+-----------------
+
+The RTL change (eco/power/power_rtl.patch) adds two kinds of clock gate.
+make applies it after exactly the patches that release 1.4 was built from
+(release 1.1's, then the pause patches) in a copy of its own,
+build/power/src, which no earlier build reads.
+
+- Each SRAM wrapper (``ae_sram_wide``, ``ae_sram_narrow``) puts
+  ``ae_clock_gate`` ``u_clock_gate`` in front of its macro's clock pin. The
+  enable is the macro's registered chip enable (``bank_ce_q`` in the
+  reader, ``ram_ce_q`` in the coefficient store), and the test enable is
+  ``scan_en``, so shift clocks the macros as before. ``ce_in`` stays
+  connected. A macro sees an edge only in a cycle that accesses it.
+- The capture unit's 160 data flops ``port_data_q`` load behind a clock
+  gate ``u_port_gate`` enabled by ``cap_valid``. Their value is read only
+  behind ``port_valid_q``, and ``cap_valid`` is high on 19% of the
+  workload's cycles.
+
+The gate's enable is a register output, so it has a whole cycle less the
+branch lead and the gate's own delay. Sign-off reads +408.9 ps of setup on
+the macro gates' enables at SS and +101.1 ps of hold at FF, and +233.1 ps
+of setup at SS on the capture gate's enable from the ``cap_valid`` port
+(run power_12).
+
+16.3 Macro clock branch
+-----------------------
+
+The flow's SRAM branch of section 8.5 takes the gate in place of the
+BUFx4f. With ``SRAM_CLOCK_GATE_CELL`` set (ICGx4_ASAP7_75t_L for this
+release, unset by default so that earlier builds keep the buffer),
+flow/cts_pre.tcl holds the gate's clock pin off the tree instead of the
+macro's, and flow/cts_post.tcl sizes the gate to that cell, places it at
+the macro's clock pin and hangs its clock pin on the tree net that brings
+the macro's pin closest to 70 ps ahead of the earliest register driving its
+inputs at SS. The lead and the hold plan are thereby derived again with the
+gate's delay in the branch.
+
+The macro's clock pin is 25 fF and its tables end at 227 ps of slew. A
+one-x gate gives about 325 ps of slew into it at SS (review finding L1).
+The four-x gate gives the figures of the following table (run power_12,
+cts_sram_clock.txt, flow parasitics), against the base's buffer branch.
+
+==============================================  ==============  ================
+Figure                                          Base (BUFx4f)   Release 1.5
+==============================================  ==============  ================
+Slew at the macro clock pin, SS                 n/a             61.2 to 62.0 ps
+Slew at the macro clock pin, FF                 n/a             28.9 to 29.6 ps
+Ahead of the register mean, SS                  32 to 70 ps     56.5 to 65.4 ps
+Ahead of the register mean, FF                  21 to 43 ps     30.5 to 38.6 ps
+Ahead of the earliest driving register, SS      n/a             52.2 to 60.4 ps
+==============================================  ==============  ================
+
+In sign-off the macros' input hold is +71.1 ps at SS, +34.3 ps at TT and
++10.9 ps at FF, the last on a sample bank's write data and the block's
+worst hold. The read capture keeps at least +116.2 ps of hold.
+
+16.4 Clock tree
+---------------
+
+The leaf buffers of the grade's tree drive about 19 registers each, so a
+BUFx12f is larger than its load needs. Its internal energy is about twice a
+BUFx6f's (1.09 against 0.56 fJ a rise at 23 fF, TT) and its input pin
+2.44 against 1.25 fF. The release builds the tree of BUFx6f under a BUFx12f
+root, and aims the leaves at 55 ps of slew at SS, where the tree builder's
+own aim is the library's 32.6 ps. The tree then has 642 buffers, 563 of
+them leaves, and the largest group of buffers (294) drives 17 to 32 pins
+each (runs/power_triage_1_5.txt). It draws 2.98 mW against release 1.4's
+3.66 mW in 645 BUFx12f. Sign-off holds the clock pins' slew to 60 ps at TT
+and reads 34.3 ps (run power_record).
+
+The settings are variables of flow/config.mk whose defaults give the earlier
+behaviour: ``CTS_BUF_LIST``, ``CTS_ROOT_BUF``, ``CTS_LEAF_SLEW`` and
+``POWER_RECOVER_PERCENT`` (power recovery after the tree's repair, tried
+and not kept). The base was rebuilt to its recorded DEF sum after each of
+them was added.
+
+16.5 Measures
+-------------
+
+Each measure was run as a whole layout with sign-off's power, slack and
+electrical checks on it (runs/power.rst). The macro part is 21.63 mW in
+every run (2.51 mW clock energy, 1.21 mW other Liberty power, 17.92 mW
+estimates). The runs are listed in the following table; slacks are
+sign-off's worst at any corner.
+
+=========  =====================================  ======  ======  ======  ======
+Run        Change                                 Total   Cells   Setup   Hold
+                                                  mW      mW      ps      ps
+=========  =====================================  ======  ======  ======  ======
+(1.4)      release 1.4, the start                 66.40   19.03   +36.7   +7.5
+power_1    macro clock gates, four-x, as branch   40.44   18.81   +40.9   +3.3
+           drivers
+power_2    tree of BUFx4f, BUFx6f and BUFx12f     40.54   18.91   +31.2   +0.9
+power_3    power recovery after the tree's        40.38   18.75   +35.9   +5.8
+           repair
+power_4    flops barred from sizes x2 to x4       40.55   18.92   +29.7   +1.2
+power_5    as power_4, clusters of 32             40.54   18.90   +34.2   +5.2
+power_6    tree of BUFx6f, BUFx12f root           39.99   18.36   +28.2   +4.9
+power_7    as power_6, flops barred as power_4    40.20   18.56   +26.4   +1.0
+power_8    BUFx12f tree, leaf slew aim 55 ps      40.72   19.09   +29.5   +4.9
+power_9    BUFx6f tree, leaf slew aim 55 ps       40.23   18.60   +37.9   +6.4
+power_10   as power_6, capture data gated         40.07   18.44   +28.6   +4.6
+power_11   as power_10, leaf slew aim 45 ps       39.70   18.07   +38.3   +7.0
+power_12   as power_10, leaf slew aim 55 ps       39.46   17.83   +40.7   +10.9
+=========  =====================================  ======  ======  ======  ======
+
+The savings of the measures kept are the following.
+
+- Macro clock gates (power_1): the macros' clock energy falls from 28.25 to
+  2.51 mW, and the standard cells lose 0.22 mW, mostly the switching of the
+  nine 25 fF clock pins.
+- Tree of BUFx6f under a BUFx12f root (power_6): 0.33 mW of the tree with
+  the library's slew aim, at the cost of about 800 leaves of five to eight
+  registers.
+- Capture data gate (power_10): 0.38 mW of registers.
+- Leaf slew aim of 55 ps (power_12): the tree falls to 2.98 mW with 563
+  leaves, and setup and hold both gain on run power_10.
+
+Power recovery after the tree's repair (power_3) sized 1,100 cells down,
+but the repair on the global routes took most of it back (0.07 mW). Barring
+the flop sizes x2 to x4 (power_4, power_5, power_7) saved 0.3 mW of
+registers, but the repairs then sized logic up and the tree grew. A list of
+three buffer sizes (power_2) built more levels and 835 buffers, and BUFx12f
+with the slower aim (power_8) drew more than the grade's tree. Layouts
+differ by about 0.2 mW in the tree and the logic from any change upstream
+(power_6 against power_10), so each saving is read from the part that the
+measure acts on.
+
+16.6 Timing before and after
+----------------------------
+
+Release 1.5's slacks (run power_record, the layout of run power_12) are
+given beside release 1.4's (its layout signed off again from commit 61be0c2
+for the triage) in the following table.
+
+=================================  =============  =============
+Figure                             Release 1.4    Release 1.5
+=================================  =============  =============
+Setup slack, func, SS              +36.7 ps       +40.7 ps
+Setup slack, func, TT              +178.2 ps      +190.8 ps
+Setup slack, func, FF              +238.2 ps      +235.7 ps
+Hold slack, FF                     +7.5 ps        +10.9 ps
+Setup slack, shift, SS             +557.1 ps      +503.8 ps
+SLVT cells                         329 (0.8%)     606 (1.4%)
+Placed cells without taps          42,674         43,058
+=================================  =============  =============
+
+The worst functional setup path at SS runs from a correlator group into a
+column sum (release 1.4: a column sum into its snapshot register). The
+worst hold at FF moves from a pass-through input to a sample bank's write
+data (section 16.3).
+
+16.7 Verification
+-----------------
+
+Release 1.4's whole bench, unchanged (12 runs), passes on release 1.5's RTL
+and final netlist. ``make power-same`` runs each of those runs on release
+1.5's RTL and on release 1.4's, with a port monitor bound into the top
+(eco/power/port_trace.sv), and compares every output but ``scan_out`` cycle
+for cycle from the first ``clk`` or ``pclk`` edge after both resets are
+first released. All 12 runs were equal over 1,005,300 cycles (858,203 on
+``clk`` and 147,097 on ``pclk``). The comparison was seen to fail on a
+one-cycle shift of ``cap_req`` (12 of 12 runs differ) and on a missing
+trace.
+
+A gate that stays open, or closes a cycle late, is invisible to the
+function, because the extra edge comes with the chip enable low. The
+release's macro models (eco/power/models/) therefore flag a rising edge at
+the macro clock pin with ``ce_in`` low in a functional cycle. They read
+``scan_en`` from eco/power/models/scan_mode.sv, a package variable driven by
+a probe bound into ``genk_ae``, so the models also compile alone. Shift
+opens every gate and is not flagged. The sign-off configuration holds three
+gate faults: the enable tied high, the gate closing a cycle late and the
+gate opening a cycle late. All three fail the bench on the models' flag, and
+the last also fails on data with the plain models ("tap: lane 0 burst 0
+transfer 0 expected addr 00 value 3c5, seen addr 00 value 1db").
+
+Mutants were caught 30 of 30 and 20 of 20 (3 and 1 proved equivalent, 1 set
+aside by sign-off's rule), and coverage is 98.8% of lines (924 of 935) and
+97.5% of branches (358 of 367).
+
+16.8 Targets and figures
+------------------------
+
+The targets are the grade's under its locked limits (section 13.1) and two
+power goals of the release's own locked limits,
+signoff/genk_ae_112g_power.limits.toml, which includes the grade's. The
+standard cells' goal is 95% of release 1.4's 19.03 mW. The targets and the
+figures of run power_record, the sign-off of run power_12's layout that
+``make power-final`` rebuilds (routed DEF SHA-256 beginning
+ce737ab6df030224), are given in the following table.
+
+=================================  ======================  =========================
+Target                             Limit                   Release 1.5
+=================================  ======================  =========================
+Core clock, func and shift         0.857 ns and 5.0 ns     0.857 ns and 5.0 ns
+Release 1.4's bench                every run passes        12 of 12 runs, RTL,
+                                                           synthesized and final
+                                                           netlists
+Outputs against release 1.4        equal cycle for cycle   12 of 12 runs, 1,005,300
+                                                           cycles
+Burst analysis                     1,024 cycles            1,024
+Round over eight lanes             8,800 cycles            8,192
+Capture to last tap                1,100 cycles            777
+Mutants caught                     26/30 and 14/20         30/30 and 20/20
+Line and branch coverage           90% each                98.8% and 97.5%
+Setup slack, func, SS, TT, FF      0 or more               +40.7, +190.8, +235.7 ps
+Setup slack, shift, SS             0 or more               +503.8 ps
+Hold slack, func and shift         0 or more               +10.9 ps (FF)
+Clock pin slew at TT               60 ps                   34.3 ps
+Static drop, VDD and VSS           2% each                 1.52% and 1.48%
+DRC beyond a stock block           none                    none in 56 of 276
+                                                           windows
+LVS and routing                    clean                   clean
+Final netlist against RTL          proved equal            27,156 of 27,603 proved,
+                                                           447 by random simulation
+Die area                           26,075 um2 at most      26,075 um2
+LEF of the slot                    release 1.0's           equal, 1,092 pins
+Slice registers after routing      within 2 um             all 2,698 on site
+Scan shift, 16 chains              every chain flushes     16 of 16
+Utilization at the floorplan       54%, 1% either way      54.8%, spares included
+SLVT share                         at most 28%             1.4% (606 cells)
+Spare groups                       63                      63, at their sites
+Reach of a group                   about 15 um             12.2 um at most
+Capacity of each unit              9 flops and 71 gates    14 groups at least (28
+                                   within 40 um            flops, 154 gates)
+Power at TT, workload              48.0 mW at most         39.46 mW
+Standard cells' power              18.07 mW at most        17.83 mW
+=================================  ======================  =========================
+
+Of the 39.46 mW, the macros' 21.63 mW are the models' estimate, 17.92 mW
+of it the specification's constant estimates. The models charge the clock
+energy on every edge, so most of the saving on the macros rests on them. A
+compiled SRAM whose enable gates its own internal clock would already save
+much of it, so the standard cells' figure is given beside the total. The
+power leaves out glitch power, as in every release.

@@ -28,10 +28,203 @@ Release  Commit    Content                                          Release run 
 The figures of all five releases against the specification's targets are
 tabulated, with their notes, in the repository's README, section 1.
 
-2. Release 1.4, pausing clamped lanes
-=====================================
+2. Release 1.5, power recovery
+==============================
 
 2.1 Content
+-----------
+
+Release 1.5 is release 1.4's function, ``pause_clamped`` included,
+synthesized and laid out again for less power (plan, section 16). Each SRAM
+macro's clock comes through a clock gate enabled by the macro's registered
+chip enable, the capture port's data register loads only with
+``cap_valid``, and the clock tree is built of smaller buffers with a slower
+slew aim at its leaves. Its constraints, floorplan, pins, macro places,
+grid and slice scripts are the grade's, its spare groups are the base's 63,
+and its LEF equals release 1.0's. It is a new layout, not a metal-only
+change. Power at TT on the workload falls from 66.40 to 39.46 mW,
+and the standard cells' share from 19.03 to 17.83 mW. Releases 1.0 to 1.4
+are built as before, and ``make signoff`` checks that their routed DEFs
+equal the recorded ones.
+
+2.2 Changes
+-----------
+
+The RTL change, applied by make after exactly release 1.4's patches
+(release 1.1's, then the pause patches), puts ``ae_clock_gate``
+``u_clock_gate`` in front of each SRAM macro's clock pin in
+``ae_sram_wide`` and ``ae_sram_narrow``, with the registered chip enable
+(``bank_ce_q``, ``ram_ce_q``) as enable and ``scan_en`` as test enable, and
+puts the capture unit's 160 data flops ``port_data_q`` behind a clock gate
+``u_port_gate`` enabled by ``cap_valid``. ``ce_in`` stays connected, and
+``scan_en`` opens every gate in shift.
+
+The flow takes each macro's gate as its branch driver when
+``SRAM_CLOCK_GATE_CELL`` is set (ICGx4_ASAP7_75t_L here), sizes it to that
+cell, places it at the macro's clock pin and hangs it on the tree net that
+brings the macro's pin closest to 70 ps ahead of its earliest driving
+register at SS. A one-x gate would give about 325 ps of slew into the
+25 fF pin, past the macro's 227 ps tables (review finding L1). The tree is
+BUFx6f under a BUFx12f root with the leaves aimed at 55 ps of slew at SS.
+Every new setting is a variable whose default is the earlier behaviour, and
+the base was rebuilt to its recorded DEF sum after each was added. The
+release brings the files listed in the following table.
+
+==============================================  ======================================
+File                                            Content
+==============================================  ======================================
+eco/power/power_rtl.patch                       RTL change on release 1.4's copy
+eco/power/models/fakeram_256x128.sv,            SRAM models that flag a clock edge
+eco/power/models/fakeram7_256x32.sv,            with ``ce_in`` low in a functional
+eco/power/models/scan_mode.sv                   cycle, and the probe that gives them
+                                                ``scan_en``
+eco/power/port_trace.sv                         Port monitor of the comparison with
+                                                release 1.4
+eco/power/source.mk, eco/power/power.mk         Make stages, building in build/power
+eco/power/config.mk                             Layout settings: the four-x gate, the
+                                                tree's cells and its leaf slew aim
+eco/power/design.json                           Design file of the release's RTL and
+                                                bench
+flow/cts_pre.tcl, flow/cts_post.tcl             The gate as each macro's branch
+                                                driver, and each macro clock pin's
+                                                slew in the branch report
+flow/config.mk                                  ``CTS_BUF_LIST``, ``CTS_ROOT_BUF``,
+                                                ``CTS_LEAF_SLEW`` and
+                                                ``POWER_RECOVER_PERCENT``
+scripts/power_triage.py                         Sign-off power by kind, unit,
+                                                register group and tree level
+tests/faults/power_gate_enable_high.patch,      Gate stuck open, closing late and
+tests/faults/power_gate_closes_late.patch,      opening late, and release 1.4's
+tests/faults/power_gate_opens_late.patch,       clear-wins fault on this copy
+tests/faults/power_saturated_clear_wins.patch
+signoff/genk_ae_112g_power.toml                 Sign-off configuration
+signoff/genk_ae_112g_power.limits.toml          Locked limits: the grade's, and the
+                                                two power goals
+==============================================  ======================================
+
+The release is built and checked by ``make power-src``, ``power-bench``,
+``power-same``, ``power-synth``, ``power-place``, ``power-cts``,
+``power-grt``, ``power-final``, ``power-equivalence``, ``power-early``,
+``power-own-checks``, ``power-spare-check``, ``power-views`` and
+``doc/power.png``. ``make power-handoff`` writes its hand-off views into
+build/power/genk_ae/handoff/. CI runs the release's design check, flow
+through placement with the spare check, proof and early check in one shell,
+and its bench, mutants, coverage and ``make power-same`` in another.
+
+2.3 Figures
+-----------
+
+Twelve layouts were run (runs/power.rst). Release 1.5 takes the settings of
+the last, run power_12, and ``make power-final`` rebuilds exactly its
+routed DEF (SHA-256 beginning ce737ab6df030224). Run power_record signed
+off that layout and wrote its record. Its key figures are listed in the
+following table.
+
+===================================  ================================  ============
+Figure                               Value                             Run
+===================================  ================================  ============
+Power at TT, workload                39.46 mW (release 1.4 66.40)      power_record
+Standard cells                       17.83 mW (release 1.4 19.03)      power_record
+Macros                               21.63 mW, of it 17.92 mW          power_record
+                                     constant estimates
+Clock tree                           2.98 mW, 642 buffers, 563         power_12
+                                     leaves (release 1.4 3.66 mW)
+Setup at SS, TT and FF, func         +40.7, +190.8, +235.7 ps          power_record
+                                     (release 1.4 +36.7 at SS)
+Hold at FF                           +10.9 ps (release 1.4 +7.5)       power_record
+Macro clock pin slew                 61.2 to 62.0 ps at SS, 28.9 to    power_12
+                                     29.6 ps at FF
+Setup at SS, shift                   +503.8 ps (release 1.4 +557.1)    power_record
+Static drop, VDD and VSS             1.52% and 1.48% (release 1.4      power_record
+                                     1.51% and 1.57%)
+SLVT cells                           606 (1.4%) of 43,058 (release     power_record
+                                     1.4 329 of 42,674)
+Utilization at the floorplan         54.8%, spares included            power_record
+Spare groups                         63 at the base's sites; every     power_record
+                                     cell within 12.2 um of a group;
+                                     14 groups at least for each unit
+Wire length                          408,249 um (release 1.4           power_record
+                                     421,229 um)
+===================================  ================================  ============
+
+The macro figure is the models' estimate. They charge the clock energy on
+every edge, so most of the saving on the macros rests on them, and a
+compiled SRAM that gates its own internal clock would already save much of
+it. The standard cells' figure is therefore given beside the total.
+
+The following picture shows the ten clock gates of the release with the
+nets on their clock pins.
+
+.. image:: power.png
+   :width: 600
+
+2.4 Checks
+----------
+
+Run power_record signed off the release's layout with every check and
+``--record``: SIGNOFF PASS genk_ae_112g_power, 29 checks, with 18 of 18
+faults caught. The gate stuck open, the gate closing late and the gate
+opening late each fail the bench on the models' flag of a clock edge with
+``ce_in`` low, and a clear winning against a set fails it on the register
+file's assertion. The grade's chain report, a slice register moved, an
+SLVT-heavy netlist and the eleven faults of the spare and utilization checks
+each fail the project's checks. The goals read ``power_mw`` 39.46 of at most 48.0 and
+``cell_power_mw`` 17.83 of at most 18.07. The equivalence check proved the
+final netlist against the synthesized one, and 27,156 of the 27,603
+compare points against the RTL. The prover left the other 447 next states
+undecided, as in releases 1.2 to 1.4, and 64 random runs of 20,000 cycles
+found no difference in them. The deck ran on 56 of the 276 windows
+and found nothing beyond a stock block's markers.
+
+The project's own checks on the routed layout passed: scan shift through
+all 16 chains, the four-state reset check on the RTL and the netlist,
+utilization (54.79% with the spares' 116.7 um2), SLVT share (1.4%), slice
+distance (all 2,698 registers on their sites) and the spare check (15 of 15
+items). The views check found the LEF equal to release 1.0's (1,092 pins)
+and every port budget met.
+
+Release 1.4's bench, unchanged (12 runs), passed on the release's RTL.
+``make power-same`` ran each of those runs on release 1.5's RTL and on
+release 1.4's and found every output but ``scan_out`` equal cycle for
+cycle in all 12 runs, over 1,005,300 cycles (858,203 on ``clk`` and 147,097
+on ``pclk``), from the first edge after both resets are first released. It
+was seen to fail on a one-cycle shift of ``cap_req`` (12 of 12 runs differ)
+and on a missing trace. Mutants were caught 30 of 30 and 20 of 20 (3 and 1
+proved equivalent, 1 set aside by sign-off's rule), and coverage is 98.8%
+of lines and 97.5% of branches.
+
+2.5 Open items
+--------------
+
+- The saving on the macros rests on the models (section 2.3). The bank
+  pairs' chip enables are high on 9.6% of the workload's cycles, against
+  the plan's 25%, so the saving is larger than planned.
+- Layouts differ by about 0.2 mW in the tree and the logic from any change
+  upstream (runs power_6 and power_10), so a measure's saving is read from
+  the part it acts on.
+- Measures tried and not kept: power recovery after the tree's repair, flops
+  barred from sizes x2 to x4, a tree of three buffer sizes, and BUFx12f
+  with the slower slew aim.
+- The seldom-changing register groups of 1 to 15 bits are not gated; each
+  would need a gate of about 1 uW, for at most 0.1 to 0.15 mW together.
+- The SLVT cells were not taken back to LVT, since the 950 of an earlier
+  layout drew only 0.10 mW, 2.1 uW of it leakage. The release has 606.
+- The 126 spare flops stay on the ungated ``clk`` (0.18 mW), since the
+  spare plan needs them there. The pass-through's 776 flops change with the
+  data on every cycle and stay as they are.
+- The first layout (run power_1) failed sign-off's electrical check on the
+  slew of 15 pins on ``scan_en``'s net in the reader (0.3287 ns against
+  0.32 ns at SS). The same miss came back in runs power_6 (15 pins,
+  0.3549 ns) and power_9 (2 pins, 0.3232 ns), but not in runs power_10 to
+  power_12 or the record. No setting of the release aims at it, so a later
+  layout can miss it again.
+- As for release 1.4: the power leaves out glitches, the SRAM views are
+  typical-only, and current density is not judged.
+
+3. Release 1.4, pausing clamped lanes
+=====================================
+
+3.1 Content
 -----------
 
 Release 1.4 lets the engine take a lane whose state an update clamped out of
@@ -46,7 +239,7 @@ recorded ones (the base's that of runs spare_4 and spare_record).
 
 Release 1.4 is commit 0a810e3.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 ``CTRL`` bit 1 is ``pause_clamped``. While it is 1, a lane whose
@@ -103,7 +296,7 @@ The change is built and checked by ``make pause-src``, ``pause-cases``,
 ``pause-spare-check``, ``pause-views`` and ``doc/pause.png``. ``make
 pause-handoff`` writes its hand-off views into build/pause/genk_ae/handoff/.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The change closed at its second layout (run pause_2, runs/pause.rst): the
@@ -134,7 +327,7 @@ wiring of the rerouted nets.
 .. image:: pause.png
    :width: 600
 
-2.4 Checks
+3.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -167,7 +360,7 @@ share, slice distance, and the spare check with the used list, 17 of 17),
 and the views check 114 of 114, with the LEF equal to release 1.0's. CI from
 a fresh clone passed 20 of 20 checks in 590 s (run ci_pause).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 - The bound of one more update for a paused lane holds with ``REQ_LEAD`` at
@@ -186,10 +379,10 @@ a fresh clone passed 20 of 20 checks in 590 s (run ci_pause).
   its 1,024-cycle limit, 447 compare points rest on random simulation, and
   the power leaves out glitches.
 
-3. Release 1.3, the spare-cell base
+4. Release 1.3, the spare-cell base
 ===================================
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.3 is the 112G grade laid out again with groups of spare cells
@@ -204,7 +397,7 @@ grade_record).
 
 Release 1.3 is commit 4fc85d0.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Each group holds the cells listed in the following table, 1.85 um2 in two
@@ -265,7 +458,7 @@ spare-handoff`` writes its hand-off views into
 build/spare/genk_ae/handoff/. The views and their timing for the chip are
 given in the Genk-AE Integration Notes, section 12.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The base closed at its fourth layout (run spare_4, runs/spare_base.rst). Its
@@ -291,7 +484,7 @@ The following picture shows the layout by unit with the spare groups marked.
 .. image:: spare.png
    :width: 600
 
-3.4 Checks
+4.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -331,10 +524,10 @@ The following were closed in this release:
 - the DRC rows of the table of targets given as the windows seen over each
   release's draws.
 
-3.5 Open items
+4.5 Open items
 --------------
 
-The open items of release 1.2 (section 4.5) hold for the base as well. The
+The open items of release 1.2 (section 5.5) hold for the base as well. The
 base adds these:
 
 - The base's hold at FF is +6.6 ps on a pass-through input, less than the
@@ -346,10 +539,10 @@ base adds these:
 - Five draws of the layout deck saw 145 of the base's 276 windows, with no
   marker beyond a stock block's classes (runs/drc_draws.rst).
 
-4. Release 1.2, the 112G speed grade
+5. Release 1.2, the 112G speed grade
 ====================================
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.2 is a faster speed grade of the same block, for 112 Gb/s lanes
@@ -363,7 +556,7 @@ routed DEFs equal, byte for byte, those of the release 1.1 record.
 
 Release 1.2 is commit aeab3b3.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes follow plan section 13.2 item by item. The grade brings the
@@ -397,7 +590,7 @@ grade-handoff`` writes its hand-off views into build/grade/genk_ae/handoff/,
 with Liberty at 857 ps. The views and their timing for the chip are given in
 the Genk-AE Integration Notes, section 11.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The grade closed at its first layout (run grade_first,
@@ -426,7 +619,7 @@ picture shows the layout by unit with the SLVT cells marked.
 .. image:: grade.png
    :width: 600
 
-4.4 Checks
+5.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -449,7 +642,7 @@ Release 1.2, grade  30 checks, its record of 18  5 of 5                  114 ite
 ==================  ===========================  ======================  =============
 
 The grade's LEF is equal to release 1.0's in size and all 1,092 pins. Run
-grade_record drew the mutant that release 1.0 set aside (section 6.3) as
+grade_record drew the mutant that release 1.0 set aside (section 7.3) as
 number 16 and set it aside the same way. Three more of its draw over all
 modules and one of its control draw were proved equivalent.
 
@@ -464,7 +657,7 @@ The following were closed in this release:
   check beside release 1.0's flow,
 - the leakage report by threshold flavour.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The open items of releases 1.0 and 1.1 (sections 5.4 and 4.5) hold for the
@@ -482,10 +675,10 @@ grade as well. The grade adds these:
   (3,556 cells swapped after the tree, 939 left after routing), so the share
   is the outcome of the repairs and not a planned list of cells.
 
-5. Release 1.1, saturation flags
+6. Release 1.1, saturation flags
 ================================
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.1 adds ``SATURATED`` at 0x030 (interface specification, section
@@ -497,7 +690,7 @@ rebuild and sign off release 1.0.
 
 Release 1.1 is commit f787b24.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The change is a patch in eco/ that make applies to a copy, and a scripted
@@ -516,7 +709,7 @@ checked by ``make eco-src``, ``eco-cases``, ``eco-synth``, ``eco-edits``,
 writes its hand-off views into build/flow/genk_ae/handoff_eco/, and the
 Genk-AE Integration Notes, section 2, list them.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The key figures of release 1.1 are listed in the following table. The
@@ -541,7 +734,7 @@ The following picture shows the new cells on the layout.
 .. image:: eco.png
    :width: 600
 
-5.4 Checks
+6.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -565,7 +758,7 @@ runs/signoff.csv was written by run eco_saturated (runs/eco_saturated.rst),
 against which the release run checked 18 of 18 figures.
 
 The release 1.1 run drew the mutant that release 1.0 set aside (section
-5.3) as number 16 and set it aside the same way. Three more of its draw over
+7.3) as number 16 and set it aside the same way. Three more of its draw over
 all modules and one of its control draw were proved equivalent. Against the
 RTL, the same held as in release 1.0 for 778 of 27,547 compare points, all
 in the same four units (434 correlator column sums, 85 in the error
@@ -583,20 +776,20 @@ The following were closed in this release:
   window at the ports holds under back-pressure (E6),
 - the ECO's own chain report for the scan shift check,
 - both configurations signed off by ``make signoff``,
-- the release 1.0 notes that section 6 gives.
+- the release 1.0 notes that section 7 gives.
 
-5.5 Open items
+6.5 Open items
 --------------
 
-The open items of release 1.0 (section 6.4) hold for release 1.1 as well.
+The open items of release 1.0 (section 7.4) hold for release 1.1 as well.
 The ECO makes ``tap_ready`` to the flags the worst functional setup path at
 TT and FF (+178.5 and +250.7 ps) and the tightest input of the timing model
 at SS (797 of 876 ps), and the deck has seen 56 windows of the ECO layout.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Content
+7.1 Content
 -----------
 
 Release 1.0 is the block hardened flat on ASAP7 at 1.107 GHz with 31
@@ -611,7 +804,7 @@ routed block.
 
 Release 1.0 is commit 7de5d6a.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The key figures of release 1.0 are listed in the following table.
@@ -628,7 +821,7 @@ Utilization at the floorplan         54.1%                             release_1
 Power at TT, workload                63.1 mW (SRAMs 45.0)              release_1_0
 ===================================  ================================  ============
 
-6.3 Checks
+7.3 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -670,7 +863,7 @@ The following were closed in this release:
 - the floorplan picture,
 - the checked hand-off views and the integration notes.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The following items are open:

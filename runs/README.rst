@@ -52,6 +52,19 @@ pause_1 (k)                ECO, GDS    -126.2   -882.8   +9.6     n/a          0
 pause_2 (k)                ECO, GDS    +36.7    0        +7.5     n/a          0 (e)  14,604    42,674
 pause_record (k)           ECO, GDS    +36.7    0        +7.5     n/a          0 (e)  14,604    42,674
 release_1_4 (k)            ECO, GDS    +36.7    0        +7.5     n/a          0 (e)  14,604    42,674
+power_1 (m)                GDS         +40.9    0        +3.3     n/a          n/a    n/a       n/a
+power_2 (m)                GDS         +31.2    0        +0.9     0.100 / 5    0 (n)  14,635    43,591
+power_3 (m)                GDS         +35.9    0        +5.8     0.100 / 9    0 (n)  14,639    43,505
+power_4 (m)                GDS         +29.7    0        +1.2     0.100 / 5    0 (n)  14,621    43,482
+power_5 (m)                GDS         +34.2    0        +5.2     0.100 / 6    0 (n)  14,679    43,989
+power_6 (m)                GDS         +28.2    0        +4.9     0.100 / 3    0 (n)  14,612    43,389
+power_7 (m)                GDS         +26.4    0        +1.0     0.100 / 4    0 (n)  14,642    44,355
+power_8 (m)                GDS         +29.5    0        +4.9     0.100 / 13   0 (n)  14,702    43,579
+power_9 (m)                GDS         +37.9    0        +6.4     0.100 / 3    0 (n)  14,623    43,456
+power_10 (m)               GDS         +28.6    0        +4.6     0.099 / 7    0 (n)  14,663    44,223
+power_11 (m)               GDS         +38.3    0        +7.0     0.099 / 4    0 (n)  14,607    43,189
+power_12 (m)               GDS         +40.7    0        +10.9    0.099 / 7    0 (n)  14,549    43,058
+power_record (m)           GDS         +40.7    0        +10.9    0.099 / 7    0 (e)  14,549    43,058
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -89,6 +102,19 @@ release_1_4 (k)            ECO, GDS    +36.7    0        +7.5     n/a          0
     clean-checkout release run that repeated it.
 (l) The router's own check of the rerouted nets; the layout was not
     signed off.
+(m) Release 1.5, release 1.4's function laid out again for less power
+    (runs/power.rst): each run a whole layout in a folder of its own
+    (power_2 to power_10 in build/power_e2 to build/power_e10, power_11 in
+    build/power_s45, power_12 in build/power_s55), signed off for power,
+    slack and electrical rules only (power_1 also for the static drop and
+    the clocks). Slacks are sign-off's worst at any corner. power_1's folder, build/power, now holds the release's layout,
+    so only its figures in runs/power.rst are left. The electrical check
+    failed in runs power_1, power_6 and power_9 on the slew of ``scan_en``
+    pins in the reader. power_record is the whole sign-off of run
+    power_12's layout, which ``make power-final`` rebuilds, and wrote its
+    record.
+(n) The detailed router's own count; sign-off's router and deck checks did
+    not run on these layouts.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -165,3 +191,8 @@ block's are sign-off's on extracted parasitics.
   change, compared the DEFs of 1.0 to 1.3 with their records and signed off
   all five, with the run before it and the checks of this release seen to
   fail.
+- ``power.rst``: release 1.4's power split by kind, unit, register group
+  and tree level (``power_triage_1_4.txt``), the twelve layouts of release
+  1.5 with what each measure saved and did to timing, the measures tried and
+  not kept, and the settings that the release takes; the same split of run
+  power_record is ``power_triage_1_5.txt``.

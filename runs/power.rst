@@ -76,7 +76,11 @@ The macros' clock energy falls from 28.25 to 2.51 mW, and the standard cells
 lose 0.22 mW, mostly the switching of the nine 25 fF clock pins. Sign-off
 read the macro clock pins' slew at 61 ps at SS (limit 227 ps). This run's
 electrical check failed on the slew of 15 ``scan_en`` pins in the reader
-(0.3287 ns against 0.32 at SS). Every later run passed it.
+(0.3287 ns against 0.32 at SS), and so did power_6 (15 pins, 0.3549 ns) and
+power_9 (2 pins, 0.3232 ns). The other runs, power_12 among them, passed
+it. The flow's repair sees that net's slew on estimated wires and leaves it
+just under the limit, so the margin depends on where the layout puts the
+reader's scan flops.
 
 Clock tree. The leaf buffers drive about 19 registers each, so a BUFx12f is
 larger than its load needs: its internal energy is about twice a BUFx6f's
@@ -85,8 +89,8 @@ larger than its load needs: its internal energy is about twice a BUFx6f's
 it built more levels and buffers (835) and the tree drew more. BUFx6f alone
 (power_6) saved 0.33 mW of the tree, with about 800 leaves of five to eight
 registers, since the builder aims the leaves at the library's 32.6 ps of
-slew. An aim of 55 ps (power_12) lets a leaf drive 17 to 32 registers: 563
-leaves and 642 buffers, 2.98 mW. The same aim with BUFx12f (power_8) built
+slew. An aim of 55 ps (power_12) gives 563 leaves and 642 buffers, of which
+464 drive 9 to 32 pins, and 2.98 mW. The same aim with BUFx12f (power_8) built
 816 buffers and drew more than the grade's tree. Sign-off's limit on clock
 pin slew is 60 ps at TT.
 
@@ -117,5 +121,8 @@ thread counts.
 4. Result
 =========
 
-Release 1.5 takes power_12's settings (eco/power/config.mk). Its sign-off
-figures are in runs/release_1_5.rst and the plan, section 16.
+Release 1.5 takes power_12's settings (eco/power/config.mk), and
+``make power-final`` rebuilds power_12's routed DEF byte for byte (SHA-256
+ce737ab6df030224). Its sign-off, run power_record, passed with 39.46 mW and
+17.83 mW of standard cells, setup +40.7 ps at SS and hold +10.9 ps at FF
+(plan, section 16).

@@ -18,8 +18,8 @@ export SRAM_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # slew of 55 ps at SS, where the builder's own aim is the library's 32.6 ps.
 # The grade's tree of BUFx12f alone drew 3.49 mW at TT, 1.9 mW of it in 343
 # leaf buffers driving about 19 registers each (run power_1). With BUFx6f
-# alone and the library's aim the builder needs about 800 leaves of 5 to 8
-# registers; the slower aim lets a leaf drive 17 to 32 (run power_12).
+# alone and the library's aim the builder needs about 800 leaves, most of
+# 5 to 8 registers; with the slower aim 563 leaves do (run power_12).
 # Sign-off holds the clock pins' slew to 60 ps at TT.
 export CTS_BUF_LIST  = BUFx6f_ASAP7_75t_L
 export CTS_ROOT_BUF  = BUFx12f_ASAP7_75t_L
