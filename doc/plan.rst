@@ -1547,8 +1547,8 @@ Setup slack, shift, SS             0 or more               +503.8 ps
 Hold slack, func and shift         0 or more               +10.9 ps (FF)
 Clock pin slew at TT               60 ps                   34.3 ps
 Static drop, VDD and VSS           2% each                 1.52% and 1.48%
-DRC beyond a stock block           none                    none in 56 of 276
-                                                           windows
+DRC beyond a stock block           none                    none in 145 of 276
+                                                           windows, five draws
 LVS and routing                    clean                   clean
 Final netlist against RTL          proved equal            27,156 of 27,603 proved,
                                                            447 by random simulation

@@ -173,8 +173,9 @@ each fail the project's checks. The goals read ``power_mw`` 39.46 of at most 48.
 final netlist against the synthesized one, and 27,156 of the 27,603
 compare points against the RTL. The prover left the other 447 next states
 undecided, as in releases 1.2 to 1.4, and 64 random runs of 20,000 cycles
-found no difference in them. The deck ran on 56 of the 276 windows
-and found nothing beyond a stock block's markers.
+found no difference in them. Five draws of the deck saw 145 of the 276
+windows and found nothing beyond a stock block's markers (run power_record
+and runs/drc_draws.rst, section 5).
 
 The project's own checks on the routed layout passed: scan shift through
 all 16 chains, the four-state reset check on the RTL and the netlist,

@@ -105,3 +105,33 @@ windows are unchecked. Seed 2's fifteenth class is GATE.S.1 (11 markers),
 which sign-off counts among the rules that stock blocks break too; all 11
 lie at x 78.0 um, y 103.4 to 103.7 um, among filler, decap and input delay
 cells just north of sample bank 3's halo, 8.9 um from the nearest spare group.
+
+5. Release 1.5
+==============
+
+On release 1.5's layout (runs power_12 and power_record, one routed DEF),
+run power_record took the default draw, and four further draws ran with two
+threads each, beside the release run::
+
+   signoff run signoff/genk_ae_112g_power.toml --only drc --seed N -j 2 --out build/signoff/power_drc_seedN
+
+Each draw passed, with no marker beyond the classes that stock blocks break
+too, as listed in the following table (windows counted with
+scripts/drc_windows.py as above).
+
+==================  =======  ===========  =======================  ============
+Draw                Windows  New windows  Stock markers (classes)  Other markers
+==================  =======  ===========  =======================  ============
+Default (seed 0)    56       56           42,770 (15)              0
+Seed 2              56       33           42,879 (15)              0
+Seed 3              56       28           41,326 (16)              0
+Seed 4              56       15           38,806 (16)              0
+Seed 5              56       13           45,233 (15)              0
+All five            145      145          n/a                      0
+==================  =======  ===========  =======================  ============
+
+The five draws saw 145 of the layout's 276 windows (53%). The other 131
+windows are unchecked. The sixteenth class of seeds 3 and 4 is GATE.S.1,
+which sign-off counts among the rules that stock blocks break too: 33
+markers at x 178.1 um, y 113.4 um, at the north edge of the core, and 11 at
+x 84.5 um, y 103.4 um, north of sample bank 3's halo.
