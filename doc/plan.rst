@@ -1572,3 +1572,13 @@ energy on every edge, so most of the saving on the macros rests on them. A
 compiled SRAM whose enable gates its own internal clock would already save
 much of it, so the standard cells' figure is given beside the total. The
 power leaves out glitch power, as in every release.
+
+16.9 Release
+------------
+
+Release 1.5 is commit 7448f14. A clean-checkout ``make signoff`` of that
+commit under the release bars (run release_1_5, runs/release_1_5.rst, 95
+minutes) built all six layouts, found the routed DEFs of releases 1.0 to
+1.4 equal to their recorded sums and release 1.5's equal to run power_12's,
+and signed off all six configurations with empty pending lists; the own
+checks, the spare checks and the views checks passed on every layout.

@@ -18,6 +18,7 @@ in the following table, newest first.
 =======  ========  ===============================================  ============  =======
 Release  Commit    Content                                          Release run   Time
 =======  ========  ===============================================  ============  =======
+1.5      7448f14   The grade laid out again for less power          release_1_5   95 min
 1.4      0a810e3   ``CTRL.pause_clamped``, metal-only on the base   release_1_4   85 min
 1.3      4fc85d0   The 112G grade laid out again with spare cells   release_1_3   56 min
 1.2      aeab3b3   The 112G speed grade at 857 ps                   release_1_2   60 min
@@ -25,7 +26,7 @@ Release  Commit    Content                                          Release run 
 1.0      7de5d6a   The block at 1.107 GHz                           release_1_0   45 min
 =======  ========  ===============================================  ============  =======
 
-The figures of all five releases against the specification's targets are
+The figures of all six releases against the specification's targets are
 tabulated, with their notes, in the repository's README, section 1.
 
 2. Release 1.5, power recovery
@@ -46,6 +47,8 @@ change. Power at TT on the workload falls from 66.40 to 39.46 mW,
 and the standard cells' share from 19.03 to 17.83 mW. Releases 1.0 to 1.4
 are built as before, and ``make signoff`` checks that their routed DEFs
 equal the recorded ones.
+
+Release 1.5 is commit 7448f14.
 
 2.2 Changes
 -----------

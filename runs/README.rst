@@ -65,6 +65,7 @@ power_10 (m)               GDS         +28.6    0        +4.6     0.099 / 7    0
 power_11 (m)               GDS         +38.3    0        +7.0     0.099 / 4    0 (n)  14,607    43,189
 power_12 (m)               GDS         +40.7    0        +10.9    0.099 / 7    0 (n)  14,549    43,058
 power_record (m)           GDS         +40.7    0        +10.9    0.099 / 7    0 (e)  14,549    43,058
+release_1_5 (m)            GDS         +40.7    0        +10.9    0.099 / 7    0 (e)  14,549    43,058
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -196,3 +197,10 @@ block's are sign-off's on extracted parasitics.
   1.5 with what each measure saved and did to timing, the measures tried and
   not kept, and the settings that the release takes; the same split of run
   power_record is ``power_triage_1_5.txt``.
+- ``ci_power.rst``: CI with release 1.5's checks in two more shells, from a
+  fresh clone in a bare environment, with each shell's time and the run
+  before it whose shells raced on the copies of the sources.
+- ``release_1_5.rst``: ``make signoff`` under the release bars from a clean
+  checkout of commit 7448f14, which built releases 1.0 to 1.5, compared the
+  DEFs of 1.0 to 1.4 with their records and signed off all six, with the
+  checks of this release seen to fail.
