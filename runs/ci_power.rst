@@ -72,3 +72,13 @@ The function check caught 30 of 30 and 20 of 20 mutants on release 1.5's
 RTL, with coverage of 98.8% of lines and 97.5% of branches, and the
 comparison found every output of the twelve runs equal to release 1.4's in
 every cycle.
+
+4. Again on the release record
+==============================
+
+Run ci_power_2 repeated ``.ci/run`` in the same way on a fresh clone of
+commit 75c7562, which holds release 1.5's commit 7448f14 and its record. It
+ended with "27 passed, 0 failed" and status 0 in 474 s (7 min 54 s), with
+release 1.4's shell again the last to finish (main 416 s; from 266 s,
+grade 169 s, spare 176 s, power 171 s, pause 207 s and power_fn 186 s). The
+machine ran nothing else, so every check took less than in run ci_power.
