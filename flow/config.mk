@@ -52,6 +52,10 @@ export POST_FLOORPLAN_TCL   = $(LAYOUT_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(LAYOUT_DIR)/macros.tcl
 export PDN_TCL              = $(LAYOUT_DIR)/pdn.tcl
 
+# Pitch (um) of the M7, M8 and M9 straps; the grid script's 21.6 um unless
+# a layout sets it
+export PDN_STRAP_PITCH     ?=
+
 # Macro keep-out: rows are cut 2 um around every macro
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
@@ -76,6 +80,13 @@ export POST_GLOBAL_PLACE_TCL        = $(LAYOUT_DIR)/scan_stitch.tcl
 
 export SCAN_CHAINS    = 16
 export SCAN_BUS_CLOCK = pclk
+
+# Slew margin (percent) and longest wire (um) of the scan enable's own
+# buffer tree, built after the clock tree with every other net held
+# (flow/scan_enable.tcl). Unset here, so the flow's repair buffers scan_en
+# like any net.
+export SCAN_ENABLE_SLEW_MARGIN ?=
+export SCAN_ENABLE_MAX_WIRE    ?=
 
 # Spare cells: a build that has them names the script that creates their
 # groups. It runs after global placement, ahead of the stitching above, so
@@ -113,6 +124,12 @@ export CTS_LEAF_SLEW         ?=
 # 6 ps below the flow, so hold aims at 12 ps to keep 5 ps in sign-off.
 export HOLD_SLACK_MARGIN      ?= 12
 export SETUP_SLACK_MARGIN     ?= 5
+
+# A hold aim (ps) of their own for the paths from chosen input ports (glob
+# patterns), met after the tree by slower delay cells as the ports' buffers
+# (flow/hold_inputs.tcl). Unset here, so those paths take the aim above.
+export HOLD_INPUT_MARGIN      ?=
+export HOLD_INPUT_PORTS       ?=
 
 # Threshold swap ahead of repair: with a margin set (ps), cells on the paths
 # that miss it after the tree and after global routing are swapped to SLVT,

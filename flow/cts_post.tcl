@@ -202,6 +202,15 @@ if {[info exists ::env(SLVT_SWAP_MARGIN)] && $::env(SLVT_SWAP_MARGIN) ne ""} {
   slvt_swap cts
 }
 
+# A build that sets a slew margin for the scan enable buffers its cone now,
+# with the macros' clock gates at their pins, ahead of the repair
+# (scan_enable.tcl gives the reasons).
+if {[info exists ::env(SCAN_ENABLE_SLEW_MARGIN)] && $::env(SCAN_ENABLE_SLEW_MARGIN) ne ""} {
+  source $::env(LAYOUT_DIR)/scan_enable.tcl
+  scan_enable_build $::env(SCAN_ENABLE_SLEW_MARGIN) \
+    [expr {[info exists ::env(SCAN_ENABLE_MAX_WIRE)] ? $::env(SCAN_ENABLE_MAX_WIRE) : ""}]
+}
+
 set before [llength [$block getInsts]]
 repair_timing_helper
 
@@ -212,6 +221,13 @@ if {[info exists ::env(POWER_RECOVER_PERCENT)] && $::env(POWER_RECOVER_PERCENT) 
   estimate_parasitics -placement
   repair_timing -recover_power $::env(POWER_RECOVER_PERCENT) -setup_margin $::env(POWER_RECOVER_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
+# A build may give chosen input ports a hold aim of their own
+# (hold_inputs.tcl gives the reasons).
+if {[info exists ::env(HOLD_INPUT_MARGIN)] && $::env(HOLD_INPUT_MARGIN) ne ""} {
+  source $::env(LAYOUT_DIR)/hold_inputs.tcl
+  hold_inputs_size $::env(HOLD_INPUT_MARGIN) $::env(HOLD_INPUT_PORTS) $::env(SETUP_SLACK_MARGIN)
 }
 
 detailed_placement

@@ -40,15 +40,19 @@ foreach inst [$block getInsts] {
 
 # Rails on M1 and M2, sparse M7 straps to collect them, and an M8/M9 mesh.
 # The M9 straps stand in VDD/VSS pairs 21.6 um apart from the west edge to
-# the east edge and carry the block's supply pins.
+# the east edge and carry the block's supply pins. A layout may set the
+# straps' pitch (um) in PDN_STRAP_PITCH, for M7, M8 and M9 alike.
+set strap_pitch [expr {[info exists ::env(PDN_STRAP_PITCH)] && $::env(PDN_STRAP_PITCH) ne "" ?
+                       $::env(PDN_STRAP_PITCH) : 21.6}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.4 -extend_to_core_ring
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 8.1 -extend_to_core_ring
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 1.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch -offset 5.4 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $strap_pitch -offset 8.1 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset 1.0 -extend_to_core_ring
 
 # Rows that start at a macro keep-out get no via from an M7 strap over the
 # keep-out, so one M7 pair stands just east of the memory region and one just

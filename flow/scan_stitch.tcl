@@ -199,3 +199,10 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 923 "$kept output port buffers kept at BUFx2"
 
 utl::info FLW 922 "scan: $total flops in $chain chains"
+
+# A build that gives chosen input ports a hold aim of their own places
+# their buffers beside their registers now (hold_inputs.tcl).
+if {[info exists ::env(HOLD_INPUT_PORTS)] && $::env(HOLD_INPUT_PORTS) ne ""} {
+  source $::env(LAYOUT_DIR)/hold_inputs.tcl
+  hold_inputs_place $::env(HOLD_INPUT_PORTS)
+}

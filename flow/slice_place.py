@@ -27,11 +27,14 @@ PASS_PIN = re.compile(r"^pt_(in|out)_(data|valid)\[(\d+)\]$")
 # The reader and error generator take a strip east of the memory region;
 # the update, timing and metric units a strip at the east edge; the
 # capture side of the update unit and the register file take the south
-# and north margins of the array.
+# and north margins of the array. A layout may set each (um) by option.
 READER_STRIP = 14.0
 EAST_STRIP = 14.0
 SOUTH_MARGIN = 20.0
 NORTH_MARGIN = 14.0
+
+# The memory region is the eight banks, found by their instance names
+BANK = re.compile(r"^g_bank\\?\[\d\\?\]\.u_(sample|decision)_bank\.u_macro$")
 
 # Stage 2 stands in the gap after this many lag columns.
 STAGE2_AFTER = 18
@@ -146,6 +149,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--sites", required=True)
+    parser.add_argument("--reader-strip", type=float, default=READER_STRIP)
+    parser.add_argument("--east-strip", type=float, default=EAST_STRIP)
+    parser.add_argument("--south-margin", type=float, default=SOUTH_MARGIN)
+    parser.add_argument("--north-margin", type=float, default=NORTH_MARGIN)
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
@@ -162,17 +169,19 @@ def main():
     core_y0 = rows.ys[0] / dbu
     core_y1 = (rows.ys[-1] + rows.height) / dbu
 
-    # memory region: the banks west of the middle
-    middle = (core_x0 + core_x1) / 2
+    # memory region: the eight banks by name (not the core's middle, west
+    # of which a narrower core's decision banks begin)
     memory_east = 0.0
+    banks = 0
     for name, master, location in design["components"]:
-        if master.startswith("fakeram") and location and location[0] / dbu < middle:
+        if master.startswith("fakeram") and location and BANK.match(name):
             width, height = sizes[master]
             if location[2] in ("E", "W", "FE", "FW"):
                 width = height
             memory_east = max(memory_east, location[0] / dbu + width)
-    if memory_east == 0.0:
-        sys.exit("slice_place: no bank macros in the west half")
+            banks += 1
+    if banks != 8:
+        sys.exit("slice_place: %d bank macros found by name, 8 expected" % banks)
 
     # registers by pattern
     columns = defaultdict(dict)
@@ -212,8 +221,8 @@ def main():
 
     stage1_x = memory_east + MACRO_HALO + 0.5
     lags = sorted(columns)
-    array_x0 = memory_east + READER_STRIP
-    array_x1 = core_x1 - EAST_STRIP
+    array_x0 = memory_east + args.reader_strip
+    array_x1 = core_x1 - args.east_strip
     slots = len(lags) + 1
     pitch = (array_x1 - array_x0) / slots
     slot_x = [array_x0 + (k + 0.5) * pitch for k in range(slots)]
@@ -231,8 +240,8 @@ def main():
     # ---------------------------------------------------------------------
 
     width = max(bit for regs in columns.values() for _, bit in regs) + 1
-    band_y0 = core_y0 + SOUTH_MARGIN
-    band_y1 = core_y1 - NORTH_MARGIN
+    band_y0 = core_y0 + args.south_margin
+    band_y1 = core_y1 - args.north_margin
     bit_pitch = (band_y1 - band_y0) / width
     for index, lag in enumerate(lags):
         for bit in range(width):

@@ -125,7 +125,8 @@ foreach inst [$block getInsts] {
     set hx [expr {max($hx, [$halo xMin], [$halo xMax])}]
     set hy [expr {max($hy, [$halo yMin], [$halo yMax])}]
   }
-  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $hx $hy]
+  set bank [regexp {^g_bank\[\d\]\.u_(sample|decision)_bank\.u_macro$} [string map {\\ {}} [$inst getName]]]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $hx $hy $bank]
   spare_block_box [expr {[$box xMin] - $hx}] [expr {[$box yMin] - $hy}] \
     [expr {[$box xMax] + $hx}] [expr {[$box yMax] + $hy}]
 }
@@ -192,16 +193,19 @@ proc spare_intersect {a b} {
 # Regions
 # ---------------------------------------------------------------------------
 
-# The memory region holds the macros that begin in the core's west half; the
-# others (the coefficient store) stand in the analysis region.
+# The memory region holds the eight banks, found by their instance names;
+# the coefficient store stands in the analysis region. (The core's middle
+# would not do: on a narrower core the decision banks begin west of it.)
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
-set middle  [expr {($core_x0 + $core_x1) / 2}]
 set memory {}
 foreach macro $macros {
-  if {[lindex $macro 0] < $middle} { lappend memory $macro }
+  if {[lindex $macro 6]} { lappend memory $macro }
+}
+if {[llength $memory] != 8} {
+  utl::error FLW 957 "spare groups: [llength $memory] banks found by name, 8 expected"
 }
 set memory_x1 [tcl::mathfunc::max {*}[lmap m $memory { expr {[lindex $m 2] + [lindex $m 4]} }]]
 set memory_y0 [tcl::mathfunc::min {*}[lmap m $memory { expr {[lindex $m 1] - [lindex $m 5]} }]]

@@ -163,9 +163,12 @@ def spare_area(design, sizes):
     return area, count
 
 
-def check_floorplan(checks, design, sizes, spares=None):
-    """Utilization at the floorplan; with spares (a placed or routed DEF),
-    their area is added to the floorplan's cells."""
+def check_floorplan(checks, design, sizes, spares=None, target=UTILIZATION, ratio_of="core"):
+    """Utilization at the floorplan, within UTILIZATION_TOLERANCE of the
+    target (the specification's 54% unless a layout names its own band);
+    with spares (a placed or routed DEF), their area is added to the
+    floorplan's cells. The 2:1 ratio is the core's, or the die's where a
+    layout's outline is drawn so."""
     x0, y0, x1, y1 = core_box(design)
     cells = 0.0
     for master, location in design.components.values():
@@ -179,11 +182,15 @@ def check_floorplan(checks, design, sizes, spares=None):
         cells += area
         added = ", spares' %.1f um2 included" % area
     utilization = cells / ((x1 - x0) * (y1 - y0))
-    checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  "utilization at the floorplan %.2f%% (target %.0f%% +/- %.0f%%%s)"
-                  % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE, added))
+    checks.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                  "utilization at the floorplan %.2f%% (target %.2f%% +/- %.0f%%%s)"
+                  % (100 * utilization, 100 * target, 100 * UTILIZATION_TOLERANCE, added))
+    label = "core"
+    if ratio_of == "die":
+        label = "die"
+        x0, y0, x1, y1 = design.die
     width, height = x1 - x0, y1 - y0
-    checks.expect(abs(width / height - 2.0) < 0.01, "core %.2f x %.2f um, ratio %.3f" % (width, height, width / height))
+    checks.expect(abs(width / height - 2.0) < 0.01, "%s %.2f x %.2f um, ratio %.3f" % (label, width, height, width / height))
 
 
 def macros_of(design, sizes):
@@ -230,6 +237,24 @@ def check_macros(checks, design, sizes):
                 crowded[macro] += 1
     checks.expect(not crowded, "no cell within %.1f um of a macro (%s)"
                   % (MACRO_KEEP_OUT, ", ".join("%s: %d" % item for item in sorted(crowded.items())) or "clear"))
+
+
+BANK = re.compile(r"g_bank\[\d\]\.u_(sample|decision)_bank\.u_macro")
+
+
+def check_strips(checks, design, sizes, least):
+    """Rows south and north of the banks (found by name), outside their
+    halos: the strips that hold the banks' read and write paths (south) and
+    their address and control logic (north), at least the heights given."""
+    banks = [box for name, (_, _, box) in macros_of(design, sizes).items() if BANK.fullmatch(name)]
+    checks.expect(len(banks) == 8, "%d banks found by name (8 expected)" % len(banks))
+    if not banks:
+        return
+    x0, y0, x1, y1 = core_box(design)
+    south = min(b[1] for b in banks) - MACRO_KEEP_OUT - y0
+    north = y1 - max(b[3] for b in banks) - MACRO_KEEP_OUT
+    checks.expect(south >= least[0] - 0.005, "south strip %.2f um of rows (at least %.2f)" % (south, least[0]))
+    checks.expect(north >= least[1] - 0.005, "north strip %.2f um of rows (at least %.2f)" % (north, least[1]))
 
 
 def edge_of(design, point):
@@ -423,16 +448,25 @@ def main():
     parser.add_argument("--ci-report", help="counts written by the placement step")
     parser.add_argument("--unmatched", type=int, default=0)
     parser.add_argument("--spares", help="placed or routed DEF whose spare cells add to the floorplan's utilization")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="centre of the utilization band, as a fraction (default %.2f)" % UTILIZATION)
+    parser.add_argument("--ratio-of", choices=("core", "die"), default="core",
+                        help="the rectangle that is 2:1 (default: the core)")
+    parser.add_argument("--strips", type=float, nargs=2, metavar=("SOUTH", "NORTH"),
+                        help="least heights (um) of the rows south and north of the banks")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     args = parser.parse_args()
 
     checks = Checks()
     sizes = cell_sizes(args.platform)
     if args.floorplan:
-        check_floorplan(checks, Def(args.floorplan), sizes, Def(args.spares) if args.spares else None)
+        check_floorplan(checks, Def(args.floorplan), sizes, Def(args.spares) if args.spares else None,
+                        args.utilization, args.ratio_of)
     if args.placed:
         placed = Def(args.placed, with_nets=True)
         check_macros(checks, placed, sizes)
+        if args.strips:
+            check_strips(checks, placed, sizes, args.strips)
         check_pins(checks, placed)
         check_layers(checks, placed, read_config(args.config) if args.config else {})
         check_vt(checks, placed)

@@ -133,8 +133,16 @@ def box_distance(px, py, box):
     return math.hypot(dx, dy)
 
 
+# Boxes that only touch do not overlap. Edges are sums of microns read from
+# the DEF, so a shared edge can differ by a rounding error (62.64 + 0.27
+# against 62.91 on the compact layout); edges within a nanometre's
+# thousandth count as one.
+EDGE_TOLERANCE = 1e-6
+
+
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    return (a[0] < b[2] - EDGE_TOLERANCE and b[0] < a[2] - EDGE_TOLERANCE
+            and a[1] < b[3] - EDGE_TOLERANCE and b[1] < a[3] - EDGE_TOLERANCE)
 
 
 def main():

@@ -20,6 +20,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="DEF written after the floorplan step")
     parser.add_argument("--spares", help="placed or routed DEF whose spare cells, created after global "
                         "placement, add to the floorplan's figure")
+    parser.add_argument("--utilization", type=float, default=floorplan.UTILIZATION,
+                        help="centre of the utilization band, as a fraction (default %.2f)" % floorplan.UTILIZATION)
+    parser.add_argument("--ratio-of", choices=("core", "die"), default="core",
+                        help="the rectangle that is 2:1 (default: the core)")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
@@ -72,7 +76,7 @@ def main():
         spares = floorplan.Def(args.spares)
         area, count = floorplan.spare_area(spares, sizes)
         print("  spare cells     %9d             %10.1f um2  (from %s)" % (count, area, args.spares))
-    floorplan.check_floorplan(checks, design, sizes, spares)
+    floorplan.check_floorplan(checks, design, sizes, spares, args.utilization, args.ratio_of)
 
     for text in checks.passes:
         print("pass  " + text)

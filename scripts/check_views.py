@@ -387,6 +387,53 @@ def compare_lef(report, path, reference, top):
         "all %d" % len(macro.pins) if not changed else "%d differ, %s" % (len(changed), examples(changed))))
 
 
+def pin_sides(macro):
+    """Each signal pin's side, position along it and layers, from its shapes
+    at the edges of the macro's SIZE."""
+    width, height = macro.size
+    tolerance = 1e-6
+    sides = {}
+    for name, pin in macro.pins.items():
+        if pin.use in ("POWER", "GROUND") or not pin.shapes:
+            continue
+        layer, x1, y1, x2, y2 = pin.shapes[0]
+        found = [side for side, edge in (("west", x1 <= tolerance), ("east", x2 >= width - tolerance),
+                                         ("south", y1 <= tolerance), ("north", y2 >= height - tolerance)) if edge]
+        along = (y1 + y2) / 2 if found and found[0] in ("west", "east") else (x1 + x2) / 2
+        sides[name] = (found[0] if len(found) == 1 else "/".join(found) or "inside", along,
+                       tuple(sorted({shape[0] for shape in pin.shapes})))
+    return sides
+
+
+def compare_pin_order(report, path, reference, top):
+    """A slot of another size: every signal pin on the earlier LEF's side and
+    layers, and in its order along each side."""
+    report.section("LEF %s: pin sides, order and layers against %s" % (path, reference))
+    macro = read_lef(path).get(top)
+    earlier = read_lef(reference).get(top)
+    if macro is None or earlier is None:
+        report.miss("macro %s in both LEF files" % top)
+        return
+    report.expect(True, "SIZE %.3f x %.3f um, earlier %.3f x %.3f um" % (macro.size + earlier.size))
+    now, before = pin_sides(macro), pin_sides(earlier)
+    report.expect(set(now) == set(before), "%d signal pins, earlier %d, %d names in one only" % (
+        len(now), len(before), len(set(now) ^ set(before))))
+    common = sorted(set(now) & set(before))
+    moved = [name for name in common if now[name][0] != before[name][0]]
+    report.expect(not moved, "every pin on the earlier side: %s" % (
+        "all %d" % len(common) if not moved else "%d moved, %s" % (len(moved), examples(moved))))
+    relayered = [name for name in common if now[name][2] != before[name][2]]
+    report.expect(not relayered, "every pin on the earlier layers: %s" % (
+        "all %d" % len(common) if not relayered else "%d differ, %s" % (len(relayered), examples(relayered))))
+    for side in ("west", "east", "south", "north"):
+        names = [name for name in common if before[name][0] == side and now[name][0] == side]
+        order_now = sorted(names, key=lambda name: (now[name][1], name))
+        order_before = sorted(names, key=lambda name: (before[name][1], name))
+        report.expect(bool(names) and order_now == order_before, "%s side: %d pins in the earlier order%s" % (
+            side, len(names), "" if order_now == order_before else
+            ", first difference at %s" % next(a for a, b in zip(order_now, order_before) if a != b)))
+
+
 def union_area(rects):
     xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
     area = 0.0
@@ -1401,7 +1448,9 @@ def main():
     parser.add_argument("--pins", required=True, help="pin script of the floorplan")
     parser.add_argument("--top", default="genk_ae")
     parser.add_argument("--def", dest="def_path", help="final DEF of the layout (default: beside the handoff folder)")
-    parser.add_argument("--config", default="flow/config.mk", help="layout settings with the outline")
+    parser.add_argument("--config", action="append",
+                        help="layout settings with the outline; given more than once, a later file's value of a "
+                             "setting wins (default: flow/config.mk)")
     parser.add_argument("--constraints", default="constraints", help="folder with the mode SDC files")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -1412,6 +1461,8 @@ def main():
     parser.add_argument("--supply-layer", default="M9")
     parser.add_argument("--srams", type=int, default=9, help="SRAM macros in the block")
     parser.add_argument("--same-lef", help="LEF of an earlier release whose size and pins must stay")
+    parser.add_argument("--pins-as-lef", help="LEF of an earlier release whose pins' sides, order along each "
+                        "side and layers must stay, in a slot of another size")
     parser.add_argument("--sdc-stem", help="name of the mode SDC files before _MODE.sdc (default: the top's)")
     args = parser.parse_args()
 
@@ -1449,7 +1500,11 @@ def main():
             args.rtl, len(ports), len(port_bits(ports)),
             sum(p.width for p in ports.values() if p.direction == "input"),
             sum(p.width for p in ports.values() if p.direction == "output")))
-    config = guarded(read_config, args.config) or {}
+    configs = args.config or ["flow/config.mk"]
+    config = {}
+    for path in configs:
+        config.update(guarded(read_config, path) or {})
+    args.config = " + ".join(configs)
     outline = guarded(outline_of, config)
     die = core = None
     if outline:
@@ -1478,6 +1533,8 @@ def main():
         report.miss("LEF not checked: no LEF, ports, outline or pin plan")
     if args.same_lef:
         guarded(compare_lef, report, lef_path, args.same_lef, top)
+    if args.pins_as_lef:
+        guarded(compare_pin_order, report, lef_path, args.pins_as_lef, top)
 
     # Constraints of the timing views
     sdc_path = os.path.join(handoff, "%s_func.sdc" % stem)

@@ -114,7 +114,8 @@ reset-x: $(CELL_MODELS)
 # ---------------------------------------------------------------------------
 
 utilization:
-	$(PYTHON) scripts/check_utilization.py --def $(FLOORPLAN_DEF) $(if $(SPARE_GROUPS),--spares $(CHECK_DEF))
+	$(PYTHON) scripts/check_utilization.py --def $(FLOORPLAN_DEF) $(if $(SPARE_GROUPS),--spares $(CHECK_DEF)) \
+	  $(if $(UTILIZATION_TARGET),--utilization $(UTILIZATION_TARGET)) $(if $(RATIO_OF),--ratio-of $(RATIO_OF))
 
 # A metal-only change names the spares it uses in SPARES_USED, one a line
 SPARES_USED ?=
