@@ -90,8 +90,15 @@ $(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
 # Slice placement, from the floorplan and the swapped netlist
 # ---------------------------------------------------------------------------
 
-$(SLICE_TCL): $(FLOORPLAN_DEF) flow/slice_place.py
-	python3 flow/slice_place.py --def $(FLOORPLAN_DEF) --tcl $@ --sites $(SLICE_SITES)
+# A layout sets the slice geometry (strips and margins) in SLICE_ARGS; the
+# script's own by default.
+SLICE_ARGS ?=
+
+$(PNR_DIR)/slice.sha: FORCE
+	$(call content_stamp,flow/slice_place.py,$(SLICE_ARGS))
+
+$(SLICE_TCL): $(FLOORPLAN_DEF) $(PNR_DIR)/slice.sha
+	python3 flow/slice_place.py --def $(FLOORPLAN_DEF) --tcl $@ --sites $(SLICE_SITES) $(SLICE_ARGS)
 
 # ---------------------------------------------------------------------------
 # Placement: global, repair, detailed
@@ -101,7 +108,7 @@ place: $(PLACED_DEF)
 
 # A build adds the files that only its own placement reads, such as the
 # script of its spare groups, in PLACE_INPUTS_MORE; none by default.
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(SLICE_TCL) $(LAYOUT_CONFIGS) flow/scan_stitch.tcl flow/scan_clock.tcl \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(SLICE_TCL) $(LAYOUT_CONFIGS) flow/scan_stitch.tcl flow/scan_clock.tcl flow/hold_inputs.tcl \
                flow/place_reports.tcl flow/congestion.tcl flow/picture.tcl tools/tools.mk $(PLACE_INPUTS_MORE)
 
 $(PNR_DIR)/place.sha: $(RESULTS)/2_floorplan.odb $(SLICE_TCL) FORCE
@@ -122,7 +129,8 @@ $(PLACED_DEF): $(PNR_DIR)/place.sha
 
 CTS_ODB    = $(RESULTS)/4_cts.odb
 CTS_INPUTS = $(PLACED_DEF) $(LAYOUT_CONFIGS) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl \
-             flow/scan_clock.tcl $(SDC_FUNC) tools/tools.mk flow/slvt_swap.tcl
+             flow/scan_clock.tcl $(SDC_FUNC) tools/tools.mk flow/slvt_swap.tcl flow/scan_enable.tcl \
+             flow/hold_inputs.tcl
 
 cts: $(CTS_ODB)
 
@@ -239,6 +247,7 @@ include spare/spare.mk
 include eco/pause/pause.mk
 include eco/pause/picture.mk
 include eco/power/power.mk
+include compact/compact.mk
 
 -include scripts/checks.mk
 
@@ -246,14 +255,16 @@ SIGNOFF_ARGS ?=
 
 # Release 1.0, the release 1.1 ECO on its routed database, the 112G grade
 # (release 1.2), the spare-cell base (release 1.3), the metal-only change
-# on the base (release 1.4) and the grade's low-power layout (release 1.5),
-# each signed off with its own configuration. The routed DEFs of releases
-# 1.0 to 1.4 are first compared with their recorded sums. The project's own
-# checks and the checks of the hand-off views run even when a command
-# fails, and any failure fails the target. The change's faults read its
-# list of used spares, so the list is made first.
+# on the base (release 1.4), the grade's low-power layout (release 1.5) and
+# its compact slot (release 1.6), each signed off with its own
+# configuration. The routed DEFs of releases 1.0 to 1.5 are first compared
+# with their recorded sums. The project's own checks and the checks of the
+# hand-off views run even when a command fails, and any failure fails the
+# target. The change's faults read its list of used spares, so the list is
+# made first.
 signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff spare-final spare-handoff \
-         pause-cases pause-synth pause-final pause-handoff $(PAUSE_USED) power-final power-handoff
+         pause-cases pause-synth pause-final pause-handoff $(PAUSE_USED) power-final power-handoff \
+         compact-final compact-handoff
 	status=0; \
 	$(MAKE) --no-print-directory def-sums || status=1; \
 	signoff run signoff/genk_ae.toml $(SIGNOFF_ARGS) || status=1; \
@@ -277,21 +288,28 @@ signoff: final handoff eco-cases eco-final eco-handoff grade-final grade-handoff
 	$(MAKE) --no-print-directory power-own-checks || status=1; \
 	$(MAKE) --no-print-directory power-spare-check || status=1; \
 	$(MAKE) --no-print-directory power-views || status=1; \
+	signoff run signoff/genk_ae_112g_compact.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory compact-same-netlist || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-spare-check || status=1; \
+	$(MAKE) --no-print-directory compact-views || status=1; \
 	exit $$status
 
-# Releases 1.0 to 1.4 rebuild byte for byte: their routed DEFs against the
+# Releases 1.0 to 1.5 rebuild byte for byte: their routed DEFs against the
 # SHA-256 sums of the release records, 1.0 and 1.1 from release 1.1's, the
 # grade from release 1.2's (runs grade_first and grade_record), the base
-# from release 1.3's (runs spare_4 and spare_record) and the change from
-# release 1.4's (runs pause_2 and pause_record)
-def-sums: $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) spare-final pause-final
+# from release 1.3's (runs spare_4 and spare_record), the change from
+# release 1.4's (runs pause_2 and pause_record) and the low-power layout
+# from release 1.5's (runs power_12 and power_record)
+def-sums: $(FINAL_DEF) $(ECO_FINAL_DEF) $(GRADE_FINAL_DEF) spare-final pause-final power-final
 	python3 scripts/check_def_sums.py --record runs/release_1_1.rst --record runs/release_1_2.rst \
-	  --record runs/release_1_3.rst --record runs/release_1_4.rst \
+	  --record runs/release_1_3.rst --record runs/release_1_4.rst --record runs/release_1_5.rst \
 	  --file "release 1.0 routed DEF (base/6_final.def)" $(FINAL_DEF) \
 	  --file "ECO final DEF (eco/6_final.def)" $(ECO_FINAL_DEF) \
 	  --file "grade routed DEF (grade base/6_final.def)" $(GRADE_FINAL_DEF) \
 	  --file "base routed DEF (spare base/6_final.def)" $(SPARE_FINAL_DEF) \
-	  --file "change routed DEF (pause/6_final.def)" $(PAUSE_FINAL_DEF)
+	  --file "change routed DEF (pause/6_final.def)" $(PAUSE_FINAL_DEF) \
+	  --file "power routed DEF (power base/6_final.def)" $(POWER_FINAL_DEF)
 
 # The hand-off views against the RTL, the pin script and the final layout
 views: $(HANDOFF_DIR)/genk_ae.lef
@@ -314,9 +332,20 @@ early: $(PLACED_DEF)
 # placed layout, and CI checks the groups on it. None by default.
 SPARE_GROUPS ?=
 
+# A layout with its own utilization band names its centre (a fraction);
+# the specification's 54% by default. A layout may also hold the strips
+# south and north of the banks to least heights (um), "SOUTH NORTH".
+UTILIZATION_TARGET ?=
+STRIPS_LEAST ?=
+
+# The rectangle whose sides stand 2:1, "core" or "die"; the core's by default
+RATIO_OF ?=
+
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
-	  --config flow/config.mk --sites $(SLICE_SITES) $(if $(SPARE_GROUPS),--spares $(PLACED_DEF))
+	  --config flow/config.mk --sites $(SLICE_SITES) $(if $(SPARE_GROUPS),--spares $(PLACED_DEF)) \
+	  $(if $(UTILIZATION_TARGET),--utilization $(UTILIZATION_TARGET)) $(if $(STRIPS_LEAST),--strips $(STRIPS_LEAST)) \
+	  $(if $(RATIO_OF),--ratio-of $(RATIO_OF))
 
 flow-ci: $(PLACED_DEF) check-floorplan
 	python3 scripts/check_floorplan.py --ci-report $(REPORTS)/ci_checks.txt \

@@ -31,6 +31,23 @@ genk_ae_112g,setup_slack_ns,0.034523
 genk_ae_112g,synth_cells,35918
 genk_ae_112g,timed_endpoints,37840
 genk_ae_112g,wire_length_um,415929
+genk_ae_112g_compact,bench_analysis_cycles,1024
+genk_ae_112g_compact,bench_latency_cycles,777
+genk_ae_112g_compact,bench_round_cycles,8192
+genk_ae_112g_compact,cell_area_um2,7056.14
+genk_ae_112g_compact,cell_power_mw,17.632
+genk_ae_112g_compact,core_area_um2,22747.9
+genk_ae_112g_compact,die_area_um2,23444.8
+genk_ae_112g_compact,excepted_endpoints,344
+genk_ae_112g_compact,exceptions,14
+genk_ae_112g_compact,hold_slack_ns,0.012279
+genk_ae_112g_compact,max_delays_ns,0.857
+genk_ae_112g_compact,period_ns,0.857
+genk_ae_112g_compact,power_mw,39.2642
+genk_ae_112g_compact,setup_slack_ns,0.033039
+genk_ae_112g_compact,synth_cells,36121
+genk_ae_112g_compact,timed_endpoints,38116
+genk_ae_112g_compact,wire_length_um,403888
 genk_ae_112g_pause,bench_analysis_cycles,1024
 genk_ae_112g_pause,bench_latency_cycles,777
 genk_ae_112g_pause,bench_round_cycles,8192

@@ -45,16 +45,17 @@ check model python3 -m pytest -q tests
 
 # ---------------------------------------------------------------------------
 # Flow through placement: release 1.0, and beside it the 112G grade, the
-# spare-cell base and the grade's low-power layout
+# spare-cell base, the grade's low-power layout and its compact slot
 # ---------------------------------------------------------------------------
 
 # While the sources of the grade and the base are release 1.1's, their
-# bench, mutants and coverage are those above; release 1.5's are in a shell
-# below. Each adds its design check, its flow through placement with the
-# floorplan, scan and constraint checks (the base's and release 1.5's with
-# the spares counted into the utilization and the spare check on the placed
-# layout), the proof of its placed netlist against its sources, and its
-# early check. Each runs in a shell of its own beside release 1.0's, on
+# bench, mutants and coverage are those above; release 1.5's, which release
+# 1.6 shares, are in a shell below. Each adds its design check, its flow
+# through placement with the floorplan, scan and constraint checks (the
+# base's, release 1.5's and release 1.6's with the spares counted into the
+# utilization and the spare check on the placed layout; release 1.6's with
+# its own utilization band, 2:1 die and strips), the proof of its placed
+# netlist against its sources, and its early check. Each runs in a shell of its own beside release 1.0's, on
 # $threads threads, and reports when all are done.
 # side_checks NAME CONFIG: NAME is the make prefix and names the count
 side_checks() {
@@ -75,7 +76,8 @@ side_checks() {
 check pause_src make --no-print-directory pause-cases
 check power_src make --no-print-directory power-src
 
-sides="grade:signoff/genk_ae_112g.toml spare:signoff/genk_ae_112g_spare.toml power:signoff/genk_ae_112g_power.toml"
+sides="grade:signoff/genk_ae_112g.toml spare:signoff/genk_ae_112g_spare.toml power:signoff/genk_ae_112g_power.toml
+       compact:signoff/genk_ae_112g_compact.toml"
 side_pids=""
 for side in $sides; do
   rm -f build/ci/${side%%:*}.count
@@ -134,6 +136,10 @@ echo "shell main: $SECONDS s"
 
 # Each side's shell counts its own checks
 wait $side_pids
+
+# Release 1.6 has no RTL change: its synthesized netlist equals release
+# 1.5's, both made by the sides above
+check compact_same make --no-print-directory compact-same-netlist
 for side in $sides; do
   name=${side%%:*}
   cat build/ci/$name.out
