@@ -20,8 +20,15 @@ def window_of(path, width, height, columns, rows):
 
     # The window file keeps the die's outline, so its centre is taken from
     # the layers that were cut to the window and its margin.
-    boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
-    boxes = [box for box in boxes if not box.empty() and 8 < box.width() < 16 and 8 < box.height() < 16]
+    # A window at the die's edge over a macro can have every such layer
+    # clipped below 8 um or kept whole; then the layers between 4 and 16 um
+    # serve (a 9.84 um window of the compact die's west edge over sample
+    # bank 0).
+    every = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
+    every = [box for box in every if not box.empty()]
+    boxes = [box for box in every if 8 < box.width() < 16 and 8 < box.height() < 16]
+    if not boxes:
+        boxes = [box for box in every if 4 < box.width() < 16 and 4 < box.height() < 16]
     if not boxes:
         raise SystemExit(f"drc_windows: no cut layer in {path}")
     centre_x = statistics.median((box.left + box.right) / 2 for box in boxes)
