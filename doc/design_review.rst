@@ -338,3 +338,41 @@ signoff/genk_ae_112g_power.toml.
      - minor
      - Each run on release 1.5's RTL is compared with the same run on release 1.4's RTL, at every output but ``scan_out``, from the first edge of each clock after both resets are first released (eco/power/port_trace.sv); the netlists are held to the bench itself
      - ``make power-same``: 12 runs equal over 1,005,300 cycles, seen to fail on a one-cycle shift of ``cap_req`` (12 of 12 runs differ) and on a missing trace; sign-off's gate-level bench on the final netlist
+
+The plan of release 1.6, the grade's compact slot (plan, section 17), was
+reviewed before any work on it, from the requirements, the plan, the kit's
+macro LEFs and the released layout's scripts and records. The macro pin
+positions were checked against the kit's LEF: the wide bank's ``rd_out``
+runs from 0.05 to 36.6 um above its lower edge and its clock pin is at
+83.6 um. The findings are listed in the following table. Sign-off items are
+those of the release's configuration, signoff/genk_ae_112g_compact.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The plan put the read chain in the north strip, but the banks' read data leave the lower 37 um of their pin edges and no bank is flipped, so the reader and read chain sit south with the capture registers; on the compact core the decision stack and halos leave about 17.6 um of rows for both strips, not 22
+     - serious
+     - No bank is flipped or moved against release 1.5: the south strip keeps release 1.5's 14.2 um of rows for capture, the bank write path and the read chain, and the north strip takes the rest, 3.62 um (13 rows), for address and control logic and the macros' clock gates; the floorplan check holds the strips to at least 14 and 3.5 um (``STRIPS_LEAST``) beside the banks' orientations and channels
+     - The floorplan check of the compact layout in ``make compact-flow-ci`` (CI shell ``compact``), seen to fail with a decision bank moved up 1.08 um (north strip 2.54 um); density by region and the global routes' congested cells of each layout run (runs/compact.rst)
+   * - K2
+     - The slice script fixes the reader and east strips at 14 um and the south and north margins at 20 and 14 um, so on the compact core the column pitch falls from 2.60 to 2.27 um and the columns reach about 65% density where the worst setup path and the grade's hot spot lie
+     - minor
+     - The slice script takes its strips and margins as options (``SLICE_ARGS``), and the release derives them from the cells that each held in release 1.5's routed layout at the analysis region's mean density on the new core, with the east strip the coefficient store's width, halo and 1 um: reader strip 14.75 um, east strip 11.4 um, south margin 12.7 um, north margin 9.9 um (column pitch 2.33 um, bit band 83.5 um against 78.6 um); ``make compact-density`` states the column band's density beside each region's
+     - Density by region of the released layout (runs/compact.rst and plan, section 17.2) and its placed and routed timing; sign-off's slack check (run compact_record)
+   * - K3
+     - At the base's 20 um pitch the compact core gives 57 spare groups, not 63, and the step's absolute keep-clear boxes would cover the coefficient store and miss the congested column cells
+     - minor
+     - ``SPARE_PITCH`` 19.5 um keeps 63 groups; the keep-clear boxes (``SPARE_AVOID``) are drawn again from the compact layout's own global routes (run compact_1): the south strip under channel C's mouth and under the third sample bank, channel C beside the ends of the decision stack, the column lattice's east part and one cell at x 152 um
+     - The spare check of the compact layout in CI (placed) and in ``make signoff`` (routed): 63 groups at their sites, reach and capacity by unit (``make compact-spare-check``), and release 1.5's spare faults in the release's sign-off configuration
+   * - K4
+     - The slice and spare scripts count a macro as memory if it begins west of the core's middle, and decision banks 2 and 3 begin 1.8 um west of the compact core's middle
+     - minor
+     - flow/slice_place.py, flow/spare_groups.tcl, scripts/region_density.py and the strip check find the memory region by the banks' instance names, and stop unless they find all eight
+     - The slice placements of releases 1.0, 1.2, 1.3 and 1.5 written again from their floorplans equal the built ones file for file, and the releases' routed DEFs rebuild to their recorded sums (``make def-sums``, run release_1_6)

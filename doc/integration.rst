@@ -421,3 +421,84 @@ the 407 ps budget (680.7 ps). The tightest input hold at FF is
 8 ps uncertainty). The arrival on ``clk`` at SS is 41.8 ps later than
 release 1.4's (197.4 ps), so the chip's tree must bring its own port
 registers to the new figures (section 6).
+
+15. Release 1.6, the compact slot
+=================================
+
+Release 1.6 is release 1.5, its function, clocks, constraints, ports and
+power design, laid out again in a slot 10% smaller (plan, section 17). For
+the chip it has release 1.5's clock, constraints, ports, macros and spare
+groups, and a new LEF. Figures come from run compact_record, the sign-off
+of run compact_14's layout (runs/compact.rst).
+
+The slot is 216.54 x 108.27 um (23,445 um2, against 227.232 x 114.750 um
+and 26,075 um2), with the core 1.08 um inside the die's edges as before.
+Every one of the 1,090 signal pins stands on the same side, in the same
+order along it and on the same layer as in release 1.0; the release's
+views check holds the LEF to release 1.0's pin by pin. The supply pins are
+the M9 straps, now eleven VDD/VSS pairs 20.85 um apart. The pins stand as
+given in the following table (positions along the edge, from the die's
+south-west corner).
+
+=====  ============================  =====  =================  ==================
+Edge   Pins                          Layer  Release 1.6 (um)   Release 1.0 (um)
+=====  ============================  =====  =================  ==================
+West   ``pt_in_data``, then          M6     1.744 to 106.256   5.008 to 109.456
+       ``pt_in_valid``, bit i in
+       row i + 2, one row apart
+East   ``pt_out_data``, then         M6     1.744 to 106.256   5.008 to 109.456
+       ``pt_out_valid``, as west
+South  capture ports (169)           M5     5.340 to 99.996    5.388 to 105.324
+South  tap ports (20)                M5     146.796 to         157.500 to
+                                            198.108            208.812
+North  ``scan_en``, ``scan_in``,     M5     12.252 to 87.084   12.348 to 92.364
+       ``scan_out`` (33)
+North  ``rst_n`` and ``clk``         M5     106.284 and        111.612 and
+                                            110.268            115.596
+North  APB ports (90)                M5     124.716 to         130.092 to
+                                            205.020            215.676
+=====  ============================  =====  =================  ==================
+
+The pass-through bits keep one row each and bit i on the same row at both
+edges, so the neighbouring macros' wires cross the block straight, 0.27 um
+apart, as before. Their first bit moves from row 14 to row 2 of the lower
+core.
+
+The port buffers of the pass-through and scan inputs stand beside the
+registers that they feed, so the wire from each of these pins across the
+block is the port's own load: the Liberty views give ``pt_in_data`` 3.9 to
+21.9 fF (mean 11.6 fF; release 1.5: 5.1 to 23.9 fF, mean 13.5 fF) and
+``scan_in`` a mean of 11.1 fF (release 1.5: 3.1 fF). The driver outside the
+block drives that wire, within the specification's port budgets.
+
+``make compact-handoff`` writes the release's views into
+build/compact/genk_ae/handoff/, with the files of section 2 and the grade's
+constraints (genk_ae_112g_func.sdc and genk_ae_112g_shift.sdc). The timing
+models are written at 857 ps with LVT and SLVT read (905 of the release's
+cells are SLVT). The scan chains are stitched anew and hold the 126 spare
+flops. The release's mean clock arrivals, which the views give in
+genk_ae_SS.arrival, genk_ae_TT.arrival and genk_ae_FF.arrival, are given in
+the following table.
+
+=====  ========  ========  ========
+Clock  SS (ps)   TT (ps)   FF (ps)
+=====  ========  ========  ========
+clk    209.4     152.5     120.7
+pclk   95.4      70.6      56.7
+=====  ========  ========  ========
+
+With these arrivals the models meet every budget in the release's check of
+the views, against 830 ps on ``clk``. The tightest input setup at SS is
+``pt_in_data[41]`` on the 452 ps budget (679.0 of 830 ps), then
+``tap_ready`` on the 407 ps budget (663.8 ps); the tightest output is
+``scan_out[12]`` (695.1 ps). The tightest input hold at FF on ``clk`` is
+``tap_ready`` (85.8 ps of hold against 112.7 ps). The arrival on ``clk`` at
+SS is 29.8 ps earlier than release 1.5's (239.2 ps), so the chip's tree
+must bring its own port registers to the new figures (section 6).
+
+What stays as in release 1.0: the sides, order and layers of every pin,
+the clocks and their ports, the reset ports and their synchronizers, the
+port budgets, the supply pins' layer, the signal layers (M2 to M7) and the
+hand-off files. What changes: the size, the pins' positions along their
+edges, the number and places of the M9 supply straps, and the timing and
+load figures of the views.

@@ -1582,3 +1582,276 @@ minutes) built all six layouts, found the routed DEFs of releases 1.0 to
 1.4 equal to their recorded sums and release 1.5's equal to run power_12's,
 and signed off all six configurations with empty pending lists; the own
 checks, the spare checks and the views checks passed on every layout.
+
+17. Release 1.6: the compact slot
+=================================
+
+Release 1.5 fills release 1.0's slot of 227.232 x 114.750 um (26,075 um2)
+at 54.8%, with the standard cells on about 35% of the core beside the
+macros. Release 1.6 is release 1.5, unchanged in function and power design,
+in a slot at least 10% smaller: a die of at most 23,467 um2, which gives
+back about 2,600 um2 an engine, 0.17 mm2 over the 64 engines of the switch.
+It is built from release 1.5's sources (release 1.1's, the pause and the
+power patches, in that order), and its synthesized netlist equals release
+1.5's file for file (``make compact-same-netlist``, SHA-256 beginning
+0997084f50e4d907). Releases 1.0 to 1.5 are built as before, and ``make
+signoff`` checks that their routed DEFs equal the recorded ones. Every
+figure of this section is from run compact_record, the whole sign-off of
+run compact_14's layout (runs/compact.rst), unless another run is named.
+
+17.1 Outline
+------------
+
+Release 1.5's synthesized cells after the scan swap (6,395.1 um2), its 945
+spare cells (116.7 um2) and its nine macros (7,373.5 um2) make 13,885.3 um2,
+which at 61% take a core of about 22,763 um2. A 2:1 die with release 1.0's
+1.08 um margin has a core of (2H + 2.16) x H. H = 106.11 um is 393 rows of
+0.27 um and the width 214.38 um is 3,970 sites of 0.054 um, so the die is
+216.54 x 108.27 um (23,445 um2), exactly 2:1, with the core 2.02:1 inside
+it. The utilization at the floorplan is 61.04% with the spares, and 61.05%,
+1% either way, is the release's band in the project's check, in place of
+the 54% band. The 393 rows keep one row for each of the 388 pass-through
+bits (rows 2 to 389), so section 8's rule holds with five rows to spare.
+
+The pins keep release 1.0's script (flow/pins.tcl), which places them from
+the core's edges and middle: every pin on the same side, in the same order
+and on the same layer as in release 1.0. The release's views check holds
+the new LEF to release 1.0's sides, order and layers pin by pin (section
+17.6).
+
+17.2 Floorplan
+--------------
+
+The memory region keeps release 1.5's arrangement and width (113.7 um):
+sample banks S0 to S3 with channels A and B of 11.0 um, the decision stack
+with channel C of 8.1 um, no bank flipped, every pin edge on a channel and
+no macro facing another's pins. The channels are sized by the banks' pins
+(267 a side in the sample channels), which the narrower core does not
+change, so the cut falls on the analysis region (10.7 um narrower and
+6.5 um lower). The wide banks' read data leave the lower 37 um of their pin
+edges and their address, enables and clock the top, so the south strip
+holds capture, the bank write path and the read chain, and keeps release
+1.5's 14.2 um of rows; the north strip takes the rest, 3.62 um (13 rows),
+for address and control logic and the macros' clock gates. In release
+1.5's layout the north strip held 92 um2 of cells on 7.6% of its rows; in
+the compact layout it holds 108 um2 on 23.3%. The floorplan check holds the
+strips to at least 14 and 3.5 um of rows (``STRIPS_LEAST``) beside the
+banks' orientations and channels (review finding K1).
+
+The slice and spare scripts find the memory region by the banks' instance
+names and stop unless they find all eight, because decision banks 2 and 3
+begin 1.8 um west of the compact core's middle, which the scripts had used
+(K4). Written again from their floorplans, the slice placements of
+releases 1.0, 1.2, 1.3 and 1.5 equal the built ones file for file.
+
+The slice script's strips and margins are options (``SLICE_ARGS``). Each is
+sized so that the cells that it held in release 1.5's routed layout fill it
+at the analysis region's mean density on the new core (59%), and the east
+strip is the coefficient store's width, its halo and 1 um (K2), as given in
+the following table.
+
+======================  ============  ============  ============================
+Part                    Release 1.5   Release 1.6   Derivation
+======================  ============  ============  ============================
+Reader strip            14.0 um       14.75 um      801 um2 at 59% over 106.1 um,
+                                                    and the 2 um halo
+East strip              14.0 um       11.4 um       store 8.36 um, halo 2 um, 1 um
+South margin            20.0 um       12.7 um       562 um2 at 59% over 74.5 um
+North margin            14.0 um       9.9 um        438 um2 at 59% over 74.5 um
+Column pitch            2.61 um       2.33 um       74.5 um over 32 slots
+Bit band                78.6 um       83.5 um       core less the margins
+Slot of a column        205 um2       194 um2       fixed margins: 164 um2
+======================  ============  ============  ============================
+
+The density by region of the release's layout (``scripts/region_density.py``
+on the routed DEF, cells by their centres over the free rows) is given in
+the following table beside release 1.5's.
+
+=====================  ===========  ===========
+Region                 Release 1.5  Release 1.6
+=====================  ===========  ===========
+South strip            32.9%        46.7%
+North strip            7.6%         23.3%
+Channel A              21.2%        22.1%
+Channel B              37.6%        41.5%
+Channel C              44.7%        58.8%
+Reader strip           59.5%        59.9%
+Analysis south margin  33.7%        34.3%
+Column band            61.1%        65.0%
+Analysis north margin  37.4%        44.7%
+East strip             11.5%        12.1%
+Analysis region        50.0%        55.9%
+All standard cells     43.5%        51.7%
+=====================  ===========  ===========
+
+The column band holds 65.0% of its rows against the analysis region's
+55.9%: the placer keeps the margins at 34% to 45% whatever their size, so
+the band stays the densest part. It meets timing with +33.0 ps at SS on its
+worst path, and the global router's last congested gcells lie in the
+lattice's east part (x 193.2 to 194.4 um) and at x 162.5 um, none short of
+tracks.
+
+17.3 Power grid
+---------------
+
+The M7, M8 and M9 straps stand 20.85 um apart (``PDN_STRAP_PITCH``), so
+that the eleventh M9 pair ends at the core's east edge and the east 15 um
+of the core is fed from both sides; at release 1.5's 21.6 um pitch the last
+pair ended 14 um short of the edge. The macro grid and the edge straps
+beside the memory region and the store are release 1.5's. With the
+specification's macro estimates the static drop is 1.36% on VDD and 1.47%
+on VSS (release 1.5: 1.52% and 1.48%; run compact_1 with the same grid:
+1.66% and 1.43%).
+
+17.4 Clock, scan and spares
+---------------------------
+
+The tree keeps release 1.5's settings (BUFx6f leaves under a BUFx12f root,
+55 ps leaf aim) and the gated macro branch with its 70 ps lead, derived
+again on the new placement: the tree has 562 buffers in seven levels
+(2.81 mW against 2.98 mW), the macro clock pins see 61.2 to 61.9 ps of slew at
+SS, and sign-off reads the clock pins' slew at 32.8 ps at TT (at most
+60 ps). The chains are ordered by clock leaf as before. The tree varies
+from layout to layout: run compact_2's had 707 buffers and a level more
+(3.37 mW).
+
+``scan_en`` reaches 9,054 pins. Three of release 1.5's twelve layouts
+missed the 0.32 ns slew bound on a few of them, and the compact layouts
+read 294 to 298 ps with the flow's own buffering (runs compact_1 and
+compact_2): the estimates read the cone's nets 1.6 to 2.3 times faster than
+the routed layout's extraction, and the timing repairs after the tree
+remove, downsize and rebuffer its cells, since a constant net has no
+timing. The release builds the cone's buffering on its own after the tree
+(flow/scan_enable.tcl): every other net held, ``scan_en``'s case analysis
+lifted, a repair to half the library's slew on estimates (160 ps) with no
+wire longer than 40 um, and then the cone's nets and buffers held
+``dont_touch``. Every layout run reports the cone's worst slew at SS at
+placement and on the routed layout (``make compact-final``): 142.0 ps and
+185.0 ps in the release's layout, and sign-off's electrical check reads no
+pin over its bound at any corner.
+
+The pass-through inputs bind hold at FF: the stage-1 registers take their
+clock about 25 ps after the registers' mean arrival, from which the port
+budgets count, and the estimates read the long wire from the pin, and the
+port buffer with it, slower than the extraction (a one-x delay cell 50 ps
+after the tree, 33 ps routed), so sign-off read these paths 4 to 18 ps
+below the flow's 15 ps aim, once at -2.6 ps (runs compact_1 to compact_5).
+A higher aim for every path cost 7,022 cells after the tree against 2,088
+(run compact_6). The release gives the pass-through and scan inputs an aim
+of their own (flow/hold_inputs.tcl, ``HOLD_INPUT_PORTS`` and
+``HOLD_INPUT_MARGIN``): after global placement each port buffer moves
+beside the register that it feeds, so that the long wire is the port's own;
+after the tree each takes slower cells (from BUFx8 down to HB4xp67, no cell
+added) until its registers' hold reaches 42 ps on estimates, and is then
+held ``dont_touch``. Sign-off's worst hold at FF is +12.3 ps (release 1.5:
++10.9 ps).
+
+The spare step keeps the base's 63 groups and their capacity by unit: its
+pitch is 19.5 um, since 20 um cuts the compact core's 98.65 um analysis
+region into five columns of groups (57 groups), and its keep-clear boxes are
+drawn again from run compact_1's global routes (K3): the south strip under
+channel C's mouth and under the third sample bank, channel C beside the
+ends of the decision stack, the column lattice's east part and one cell at
+x 152 um. Every standard cell lies within 11.3 um of a group, and every unit
+has at least 9 flops and 71 gates within 40 um; the spare check passes 15
+of 15.
+
+17.5 Timing, drop and power before and after
+--------------------------------------------
+
+Release 1.6's figures (run compact_record) are given beside release 1.5's
+(run power_record) in the following table.
+
+=================================  =============  =============
+Figure                             Release 1.5    Release 1.6
+=================================  =============  =============
+Die                                26,075 um2     23,445 um2
+Utilization at the floorplan       54.8%          61.0%
+Setup slack, func, SS              +40.7 ps       +33.0 ps
+Setup slack, func, TT              +190.8 ps      +197.1 ps
+Setup slack, func, FF              +235.7 ps      +244.1 ps
+Setup slack, shift, SS             +503.8 ps      +546.5 ps
+Hold slack, FF                     +10.9 ps       +12.3 ps
+Static drop, VDD and VSS           1.52%, 1.48%   1.36%, 1.47%
+Clock pin slew at TT               34.3 ps        32.8 ps
+Power at TT, workload              39.46 mW       39.26 mW
+Standard cells                     17.83 mW       17.63 mW
+Placed cells without taps          43,058         43,498
+SLVT cells                         606 (1.4%)     905 (2.1%)
+=================================  =============  =============
+
+Of the standard cells' 0.20 mW less, most is in the pass-through and scan
+inputs' port buffers (0.158 mW against 0.405 mW): beside their registers
+they drive only the short wire to the register, and the long wire from the
+pin is charged by the driver outside the block, whose load the Liberty view
+gives as the pin's capacitance (``pt_in_data`` 3.9 to 21.9 fF, mean
+11.6 fF; release 1.5: 5.1 to 23.9 fF, mean 13.5 fF). The standard cells'
+power varies from layout to layout by up to 0.6 mW with the tree (runs
+compact_1 to compact_14: 17.63 to 18.27 mW); the released layout is 0.44 mW
+under its goal.
+
+17.6 Targets and figures
+------------------------
+
+The targets are release 1.5's under its locked limits (section 16.8) and
+the die's goal of the release's own locked limits,
+signoff/genk_ae_112g_compact.limits.toml, which includes release 1.5's. The
+targets and the figures of run compact_record, the sign-off of run
+compact_14's layout that ``make compact-final`` rebuilds, are given in the
+following table.
+
+=================================  ======================  =========================
+Target                             Limit                   Release 1.6
+=================================  ======================  =========================
+Core clock, func and shift         0.857 ns and 5.0 ns     0.857 ns and 5.0 ns
+Release 1.4's bench                every run passes        12 of 12 runs, RTL,
+                                                           synthesized and final
+                                                           netlists
+Synthesized netlist                release 1.5's           equal, file for file
+Burst analysis                     1,024 cycles            1,024
+Round over eight lanes             8,800 cycles            8,192
+Capture to last tap                1,100 cycles            777
+Mutants caught                     26/30 and 14/20         30/30 and 20/20
+Line and branch coverage           90% each                98.8% and 97.5%
+Setup slack, func, SS, TT, FF      0 or more               +33.0, +197.1, +244.1 ps
+Setup slack, shift, SS             0 or more               +546.5 ps
+Hold slack, func and shift         0 or more               +12.3 ps (FF)
+Clock pin slew at TT               60 ps                   32.8 ps
+``scan_en`` slew at SS             0.32 ns                 185.0 ps (routed)
+Static drop, VDD and VSS           2% each                 1.36% and 1.47%
+DRC beyond a stock block           none                    none in 132 of 242
+                                                           windows, five draws
+LVS and routing                    clean                   clean
+Final netlist against RTL          proved equal            27,157 of 27,604 proved,
+                                                           447 by random simulation
+Die area                           23,467 um2 at most      23,445 um2
+LEF of the slot                    release 1.0's pins      216.54 x 108.27 um, all
+                                                           1,090 signal pins on
+                                                           release 1.0's sides, order
+                                                           and layers
+Slice registers after routing      within 2 um             all 2,698 on site
+Scan shift, 16 chains              every chain flushes     16 of 16
+Utilization at the floorplan       61.05%, 1% either way   61.04%, spares included
+SLVT share                         at most 28%             2.1% (905 cells)
+Spare groups                       63                      63, at their sites
+Reach of a group                   about 15 um             11.3 um at most
+Capacity of each unit              9 flops and 71 gates    19 groups at least (38
+                                   within 40 um            flops, 209 gates)
+Power at TT, workload              48.0 mW at most         39.26 mW
+Standard cells' power              18.07 mW at most        17.63 mW
+=================================  ======================  =========================
+
+The power and the drop rest on the SRAM models and the specification's
+macro estimates, as in release 1.5, and leave out glitch power.
+
+17.7 Release
+------------
+
+Release 1.6 is commit effa93e. A clean-checkout ``make signoff`` of that
+commit under the release bars (run release_1_6, runs/release_1_6.rst, 107
+minutes) built all seven layouts, found the routed DEFs of releases 1.0 to
+1.5 equal to their recorded sums and release 1.6's equal to run
+compact_14's (SHA-256 beginning 53d469abd94ee19c), found release 1.6's
+synthesized netlist equal to release 1.5's, and signed off all seven
+configurations with empty pending lists; the own checks, the spare checks
+and the views checks passed on every layout.

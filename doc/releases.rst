@@ -18,6 +18,7 @@ in the following table, newest first.
 =======  ========  ===============================================  ============  =======
 Release  Commit    Content                                          Release run   Time
 =======  ========  ===============================================  ============  =======
+1.6      effa93e   Release 1.5 in a slot 10% smaller                release_1_6   107 min
 1.5      7448f14   The grade laid out again for less power          release_1_5   95 min
 1.4      0a810e3   ``CTRL.pause_clamped``, metal-only on the base   release_1_4   85 min
 1.3      4fc85d0   The 112G grade laid out again with spare cells   release_1_3   56 min
@@ -26,13 +27,190 @@ Release  Commit    Content                                          Release run 
 1.0      7de5d6a   The block at 1.107 GHz                           release_1_0   45 min
 =======  ========  ===============================================  ============  =======
 
-The figures of all six releases against the specification's targets are
+The figures of all seven releases against the specification's targets are
 tabulated, with their notes, in the repository's README, section 1.
 
-2. Release 1.5, power recovery
-==============================
+2. Release 1.6, the compact slot
+================================
 
 2.1 Content
+-----------
+
+Release 1.6 is release 1.5, unchanged in function and power design, laid
+out again in a slot 10% smaller: a die of 216.54 x 108.27 um (23,445 um2,
+against 26,075 um2), at most 23,467 um2 by its own locked goal (plan,
+section 17). It is built from release 1.5's sources, and its synthesized
+netlist equals release 1.5's file for file. Every pin stands on the same
+side, in the same order and on the same layer as in release 1.0, in a new
+LEF (Genk-AE Integration Notes, section 15). Releases 1.0 to 1.5 are built
+as before, and ``make signoff`` checks that their routed DEFs equal the
+recorded ones.
+
+Release 1.6 is commit effa93e.
+
+2.2 Changes
+-----------
+
+The release changes no RTL. Its layout settings (compact/config.mk) set the
+outline, a strap pitch of 20.85 um, the spare step's pitch of 19.5 um with
+keep-clear boxes from its own global routes, the scan enable's own buffer
+tree, and a hold aim of 42 ps for the pass-through and scan inputs; its make
+stages (compact/compact.mk) set the slice geometry and the release's
+utilization band, 2:1 die and strip heights for the checks. The shared
+scripts take each setting from a variable whose default keeps the earlier
+builds, and the releases' routed DEFs were rebuilt to their recorded sums
+after the changes. The release brings or changes the files listed in the
+following table.
+
+==============================================  ======================================
+File                                            Content
+==============================================  ======================================
+compact/config.mk, compact/compact.mk,          Layout settings, make stages building
+compact/design.json                             in build/compact, design file
+flow/slice_place.py, flow/spare_groups.tcl      The memory region by the banks'
+                                                names; the slice geometry as options
+flow/pdn.tcl                                    ``PDN_STRAP_PITCH``
+flow/scan_enable.tcl,                           The scan enable's buffer tree after
+flow/scan_enable_report.tcl                     the clock tree, and its slew report
+flow/hold_inputs.tcl, flow/scan_stitch.tcl,     Port buffers of chosen inputs beside
+flow/cts_post.tcl                               their registers, slower cells to a
+                                                hold aim of their own
+flow/config.mk                                  ``PDN_STRAP_PITCH``,
+                                                ``SCAN_ENABLE_SLEW_MARGIN``,
+                                                ``SCAN_ENABLE_MAX_WIRE``,
+                                                ``HOLD_INPUT_MARGIN``,
+                                                ``HOLD_INPUT_PORTS``
+scripts/check_floorplan.py,                     Utilization band, 2:1 die, strips
+scripts/check_utilization.py                    south and north of the banks
+scripts/check_views.py                          A new LEF's pins against release
+                                                1.0's sides, order and layers
+scripts/check_spares.py                         Touching boxes taken as apart
+scripts/region_density.py                       Density by region
+signoff/genk_ae_112g_compact.toml               Sign-off configuration, release 1.5's
+                                                faults
+signoff/genk_ae_112g_compact.limits.toml        Locked limits: release 1.5's and the
+                                                die's goal
+==============================================  ======================================
+
+The release is built and checked by ``make compact-synth``,
+``compact-same-netlist``, ``compact-floorplan``, ``compact-place``,
+``compact-density``, ``compact-cts``, ``compact-grt``, ``compact-final``
+(with the scan enable's slew reports), ``compact-equivalence``,
+``compact-early``, ``compact-own-checks``, ``compact-spare-check``,
+``compact-views``, ``doc/compact_floorplan.png`` and
+``doc/compact_layout.png``. ``make compact-handoff`` writes its hand-off
+views into build/compact/genk_ae/handoff/. CI runs the release's design
+check, flow through placement with its floorplan and spare checks, proof
+and early check in a shell of its own, and compares its synthesized netlist
+with release 1.5's; its RTL is release 1.5's, whose bench, mutants and
+coverage CI already runs.
+
+2.3 Figures
+-----------
+
+Fourteen layouts were run (runs/compact.rst). Release 1.6 takes the
+settings of the last, run compact_14, and run compact_record signed off that
+layout and wrote its record. Its key figures are listed in the following
+table.
+
+===================================  ================================  ==============
+Figure                               Value                             Run
+===================================  ================================  ==============
+Die                                  23,445 um2, 216.54 x 108.27 um    compact_record
+                                     (release 1.5 26,075 um2)
+Utilization at the floorplan         61.04%, spares included           compact_record
+Power at TT, workload                39.26 mW (release 1.5 39.46)      compact_record
+Standard cells                       17.63 mW (release 1.5 17.83)      compact_record
+Setup at SS, TT and FF, func         +33.0, +197.1, +244.1 ps          compact_record
+                                     (release 1.5 +40.7 at SS)
+Hold at FF                           +12.3 ps (release 1.5 +10.9)      compact_record
+Setup at SS, shift                   +546.5 ps (release 1.5 +503.8)    compact_record
+Static drop, VDD and VSS             1.36% and 1.47% (release 1.5      compact_record
+                                     1.52% and 1.48%)
+``scan_en`` slew at SS               185.0 ps routed, 142.0 ps         compact_14
+                                     placed (bound 320 ps)
+Column band density                  63.1% placed, 65.0% routed        compact_14
+                                     (release 1.5 61.1% routed)
+SLVT cells                           905 (2.1%) of 43,498 (release     compact_record
+                                     1.5 606 of 43,058)
+Spare groups                         63 at their sites; every cell     compact_record
+                                     within 11.3 um of a group; 19
+                                     groups at least for each unit
+Wire length                          403,888 um (release 1.5           compact_record
+                                     408,249 um)
+===================================  ================================  ==============
+
+The standard cells' 0.20 mW less is mostly the pass-through and scan
+inputs' port buffers, which now stand beside their registers, so that the
+long wire from each pin is charged by the driver outside the block (plan,
+section 17.5). From layout to layout the standard cells' power varied by up
+to 0.6 mW with the clock tree (runs compact_1 to compact_14).
+
+The following picture shows the placed block by unit.
+
+.. image:: compact_floorplan.png
+   :width: 600
+
+2.4 Checks
+----------
+
+A clean-checkout ``make signoff`` of commit effa93e under the release bars
+(run release_1_6, runs/release_1_6.rst, 107 minutes) built all seven
+layouts, found the routed DEFs of releases 1.0 to 1.5 equal to their
+recorded sums and release 1.6's equal to run compact_14's (SHA-256
+beginning 53d469abd94ee19c), and ended SIGNOFF PASS for all seven
+configurations with empty pending lists: release 1.6 passed 30 checks, with
+7 of 7 goals, 18 of 18 faults and 19 of 19 record figures.
+
+Before it, run compact_record signed off the release's layout with every
+check and ``--record``; only the faults failed, because the project's spare check
+read two touching boxes on the layout as overlapping by a rounding error.
+With the check corrected, the faults alone ran again (run compact_faults)
+and caught 18 of 18. The goals read ``die_area_um2`` 23,445 of at most
+23,467, ``power_mw`` 39.26 of at most 48.0 and ``cell_power_mw`` 17.63 of
+at most 18.07. The equivalence check proved the final netlist against the
+synthesized one, and 27,157 of the 27,604 compare points against the RTL;
+the prover left the other 447 next states undecided, as in releases 1.2 to
+1.5. Five draws of the deck saw 132 of the compact die's 242 windows and
+found nothing beyond a stock block's markers (run compact_record and
+runs/drc_draws.rst, section 6).
+
+The project's own checks on the routed layout passed 6 of 6: scan shift
+through all 16 chains with the flagging models, the four-state reset check,
+utilization (61.04% in the band of 61.05%, 1% either way), SLVT share
+(2.1%), slice distance (all 2,698 registers on their sites) and the spare
+check (15 of 15 items). The views check passed 119 of 119, with the LEF's
+size equal to the die and every one of the 1,090 signal pins on release
+1.0's side, in its order and on its layer. The checks written for the
+release were each seen to fail on a bad input (runs/compact.rst, section
+5).
+
+2.5 Open items
+--------------
+
+- The column band stays the densest part of the core (65.0% routed against
+  the analysis region's 55.9%): the placer keeps the margins at 34% to 45%
+  whatever their size.
+- The standard cells' power varies by up to 0.6 mW from layout to layout
+  with the clock tree (run compact_2: 18.27 mW, over the goal), so a later
+  layout of the release's settings can miss its goal; the released layout
+  is 0.44 mW under it.
+- The pass-through and scan inputs' hold rests on an aim of 42 ps on
+  estimates, which the routed layout reads about 20 to 30 ps lower; the
+  worst hold at FF is +12.3 ps.
+- The scan enable's step holds its cone's cells ``dont_touch`` from the
+  tree on, and no later repair sizes them.
+- The SLVT cells rose to 905 (release 1.5: 606).
+- Five draws of the deck saw 132 of the layout's 242 windows; the other 110
+  are unchecked.
+- As for release 1.5: the power leaves out glitches, the SRAM views are
+  typical-only, current density is not judged, and the saving on the
+  macros rests on the models.
+
+3. Release 1.5, power recovery
+==============================
+
+3.1 Content
 -----------
 
 Release 1.5 is release 1.4's function, ``pause_clamped`` included,
@@ -50,7 +228,7 @@ equal the recorded ones.
 
 Release 1.5 is commit 7448f14.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The RTL change, applied by make after exactly release 1.4's patches
@@ -114,7 +292,7 @@ build/power/genk_ae/handoff/. CI runs the release's design check, flow
 through placement with the spare check, proof and early check in one shell,
 and its bench, mutants, coverage and ``make power-same`` in another.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 Twelve layouts were run (runs/power.rst). Release 1.5 takes the settings of
@@ -161,7 +339,7 @@ nets on their clock pins.
 .. image:: power.png
    :width: 600
 
-2.4 Checks
+3.4 Checks
 ----------
 
 Run power_record signed off the release's layout with every check and
@@ -197,10 +375,10 @@ and on a missing trace. Mutants were caught 30 of 30 and 20 of 20 (3 and 1
 proved equivalent, 1 set aside by sign-off's rule), and coverage is 98.8%
 of lines and 97.5% of branches.
 
-2.5 Open items
+3.5 Open items
 --------------
 
-- The saving on the macros rests on the models (section 2.3). The bank
+- The saving on the macros rests on the models (section 3.3). The bank
   pairs' chip enables are high on 9.6% of the workload's cycles, against
   the plan's 25%, so the saving is larger than planned.
 - Layouts differ by about 0.2 mW in the tree and the logic from any change
@@ -225,10 +403,10 @@ of lines and 97.5% of branches.
 - As for release 1.4: the power leaves out glitches, the SRAM views are
   typical-only, and current density is not judged.
 
-3. Release 1.4, pausing clamped lanes
+4. Release 1.4, pausing clamped lanes
 =====================================
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.4 lets the engine take a lane whose state an update clamped out of
@@ -243,7 +421,7 @@ recorded ones (the base's that of runs spare_4 and spare_record).
 
 Release 1.4 is commit 0a810e3.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 ``CTRL`` bit 1 is ``pause_clamped``. While it is 1, a lane whose
@@ -300,7 +478,7 @@ The change is built and checked by ``make pause-src``, ``pause-cases``,
 ``pause-spare-check``, ``pause-views`` and ``doc/pause.png``. ``make
 pause-handoff`` writes its hand-off views into build/pause/genk_ae/handoff/.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The change closed at its second layout (run pause_2, runs/pause.rst): the
@@ -331,7 +509,7 @@ wiring of the rerouted nets.
 .. image:: pause.png
    :width: 600
 
-3.4 Checks
+4.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -364,7 +542,7 @@ share, slice distance, and the spare check with the used list, 17 of 17),
 and the views check 114 of 114, with the LEF equal to release 1.0's. CI from
 a fresh clone passed 20 of 20 checks in 590 s (run ci_pause).
 
-3.5 Open items
+4.5 Open items
 --------------
 
 - The bound of one more update for a paused lane holds with ``REQ_LEAD`` at
@@ -383,10 +561,10 @@ a fresh clone passed 20 of 20 checks in 590 s (run ci_pause).
   its 1,024-cycle limit, 447 compare points rest on random simulation, and
   the power leaves out glitches.
 
-4. Release 1.3, the spare-cell base
+5. Release 1.3, the spare-cell base
 ===================================
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.3 is the 112G grade laid out again with groups of spare cells
@@ -401,7 +579,7 @@ grade_record).
 
 Release 1.3 is commit 4fc85d0.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 Each group holds the cells listed in the following table, 1.85 um2 in two
@@ -462,7 +640,7 @@ spare-handoff`` writes its hand-off views into
 build/spare/genk_ae/handoff/. The views and their timing for the chip are
 given in the Genk-AE Integration Notes, section 12.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The base closed at its fourth layout (run spare_4, runs/spare_base.rst). Its
@@ -488,7 +666,7 @@ The following picture shows the layout by unit with the spare groups marked.
 .. image:: spare.png
    :width: 600
 
-4.4 Checks
+5.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -528,10 +706,10 @@ The following were closed in this release:
 - the DRC rows of the table of targets given as the windows seen over each
   release's draws.
 
-4.5 Open items
+5.5 Open items
 --------------
 
-The open items of release 1.2 (section 5.5) hold for the base as well. The
+The open items of release 1.2 (section 6.5) hold for the base as well. The
 base adds these:
 
 - The base's hold at FF is +6.6 ps on a pass-through input, less than the
@@ -543,10 +721,10 @@ base adds these:
 - Five draws of the layout deck saw 145 of the base's 276 windows, with no
   marker beyond a stock block's classes (runs/drc_draws.rst).
 
-5. Release 1.2, the 112G speed grade
+6. Release 1.2, the 112G speed grade
 ====================================
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.2 is a faster speed grade of the same block, for 112 Gb/s lanes
@@ -560,7 +738,7 @@ routed DEFs equal, byte for byte, those of the release 1.1 record.
 
 Release 1.2 is commit aeab3b3.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The changes follow plan section 13.2 item by item. The grade brings the
@@ -594,7 +772,7 @@ grade-handoff`` writes its hand-off views into build/grade/genk_ae/handoff/,
 with Liberty at 857 ps. The views and their timing for the chip are given in
 the Genk-AE Integration Notes, section 11.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The grade closed at its first layout (run grade_first,
@@ -623,7 +801,7 @@ picture shows the layout by unit with the SLVT cells marked.
 .. image:: grade.png
    :width: 600
 
-5.4 Checks
+6.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -646,7 +824,7 @@ Release 1.2, grade  30 checks, its record of 18  5 of 5                  114 ite
 ==================  ===========================  ======================  =============
 
 The grade's LEF is equal to release 1.0's in size and all 1,092 pins. Run
-grade_record drew the mutant that release 1.0 set aside (section 7.3) as
+grade_record drew the mutant that release 1.0 set aside (section 8.3) as
 number 16 and set it aside the same way. Three more of its draw over all
 modules and one of its control draw were proved equivalent.
 
@@ -661,10 +839,10 @@ The following were closed in this release:
   check beside release 1.0's flow,
 - the leakage report by threshold flavour.
 
-5.5 Open items
+6.5 Open items
 --------------
 
-The open items of releases 1.0 and 1.1 (sections 5.4 and 4.5) hold for the
+The open items of releases 1.0 and 1.1 (sections 8.4 and 7.5) hold for the
 grade as well. The grade adds these:
 
 - Five draws of the layout deck saw 146 of the grade's 276 windows, with no
@@ -679,10 +857,10 @@ grade as well. The grade adds these:
   (3,556 cells swapped after the tree, 939 left after routing), so the share
   is the outcome of the repairs and not a planned list of cells.
 
-6. Release 1.1, saturation flags
+7. Release 1.1, saturation flags
 ================================
 
-6.1 Content
+7.1 Content
 -----------
 
 Release 1.1 adds ``SATURATED`` at 0x030 (interface specification, section
@@ -694,7 +872,7 @@ rebuild and sign off release 1.0.
 
 Release 1.1 is commit f787b24.
 
-6.2 Changes
+7.2 Changes
 -----------
 
 The change is a patch in eco/ that make applies to a copy, and a scripted
@@ -713,7 +891,7 @@ checked by ``make eco-src``, ``eco-cases``, ``eco-synth``, ``eco-edits``,
 writes its hand-off views into build/flow/genk_ae/handoff_eco/, and the
 Genk-AE Integration Notes, section 2, list them.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The key figures of release 1.1 are listed in the following table. The
@@ -738,7 +916,7 @@ The following picture shows the new cells on the layout.
 .. image:: eco.png
    :width: 600
 
-6.4 Checks
+7.4 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -780,20 +958,20 @@ The following were closed in this release:
   window at the ports holds under back-pressure (E6),
 - the ECO's own chain report for the scan shift check,
 - both configurations signed off by ``make signoff``,
-- the release 1.0 notes that section 7 gives.
+- the release 1.0 notes that section 8 gives.
 
-6.5 Open items
+7.5 Open items
 --------------
 
-The open items of release 1.0 (section 7.4) hold for release 1.1 as well.
+The open items of release 1.0 (section 8.4) hold for release 1.1 as well.
 The ECO makes ``tap_ready`` to the flags the worst functional setup path at
 TT and FF (+178.5 and +250.7 ps) and the tightest input of the timing model
 at SS (797 of 876 ps), and the deck has seen 56 windows of the ECO layout.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Content
+8.1 Content
 -----------
 
 Release 1.0 is the block hardened flat on ASAP7 at 1.107 GHz with 31
@@ -808,7 +986,7 @@ routed block.
 
 Release 1.0 is commit 7de5d6a.
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The key figures of release 1.0 are listed in the following table.
@@ -825,7 +1003,7 @@ Utilization at the floorplan         54.1%                             release_1
 Power at TT, workload                63.1 mW (SRAMs 45.0)              release_1_0
 ===================================  ================================  ============
 
-7.3 Checks
+8.3 Checks
 ----------
 
 ``make signoff`` with ``SIGNOFF_ARGS="--release -j 8"`` from a clean checkout
@@ -867,7 +1045,7 @@ The following were closed in this release:
 - the floorplan picture,
 - the checked hand-off views and the integration notes.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The following items are open:

@@ -66,6 +66,22 @@ power_11 (m)               GDS         +38.3    0        +7.0     0.099 / 4    0
 power_12 (m)               GDS         +40.7    0        +10.9    0.099 / 7    0 (n)  14,549    43,058
 power_record (m)           GDS         +40.7    0        +10.9    0.099 / 7    0 (e)  14,549    43,058
 release_1_5 (m)            GDS         +40.7    0        +10.9    0.099 / 7    0 (e)  14,549    43,058
+compact_1 (o)              GDS         +34.2    0        +10.8    0.100 / 7    0 (n)  n/a       43,922
+compact_2 (o)              GDS         +33.8    0        +6.0     0.100 / 12   0 (n)  14,548    43,158
+compact_3 (o)              GDS (f)     +21.9    0        +15.0    0.100 / 6    0 (n)  n/a       n/a
+compact_4 (o)              GDS         +28.6    0        -2.6     0.100 / 5    0 (n)  14,535    43,032
+compact_5 (o)              GDS         +30.5    0        +3.0     0.100 / 8    0 (n)  14,547    42,977
+compact_6 (o)              GDS (f)     +19.9    0        +22.0    0.100 / 8    0 (n)  n/a       n/a
+compact_7 (o)              GDS (f)     +20.1    0        +15.0    0.100 / 9    0 (n)  n/a       n/a
+compact_8 (o)              GDS (f)     +20.4    0        +15.0    0.100 / 8    0 (n)  n/a       n/a
+compact_9 (o)              GDS (f)     +21.1    0        +15.0    0.100 / 11   0 (n)  n/a       n/a
+compact_10 (o)             GDS (f)     +21.1    0        +15.0    0.100 / 10   0 (n)  n/a       n/a
+compact_11 (o)             GDS         +37.2    0        +12.7    0.100 / 5    0 (n)  14,589    43,534
+compact_12 (o)             GDS (f)     +22.4    0        +15.0    0.100 / 5    0 (n)  n/a       n/a
+compact_13 (o)             GDS         +31.6    0        +9.5     0.100 / 4    0 (n)  14,624    43,641
+compact_14 (o)             GDS         +33.0    0        +12.3    0.100 / 3    0 (n)  14,532    43,498
+compact_record (o)         GDS         +33.0    0        +12.3    0.100 / 3    0 (e)  14,532    43,498
+release_1_6 (o)            GDS         +33.0    0        +12.3    0.100 / 3    0 (e)  14,532    43,498
 =========================  ==========  =======  =======  =======  ===========  =====  ========  ======
 
 (a) The synthesis estimate of the layout, not a timing of placed cells.
@@ -116,6 +132,20 @@ release_1_5 (m)            GDS         +40.7    0        +10.9    0.099 / 7    0
     record.
 (n) The detailed router's own count; sign-off's router and deck checks did
     not run on these layouts.
+(o) Release 1.6, release 1.5 in the compact slot (runs/compact.rst): each
+    run a whole layout in a folder of its own, signed off for power, slack
+    and electrical rules only where WNS and hold are given as sign-off's
+    (GDS); the runs marked (f) were not signed off, and their WNS and hold
+    are the flow's own after global routing, with hold at the flow's aim.
+    After the slash is the count of congested gcells in the global
+    router's report after its repair, none short of tracks (as in
+    runs/compact.rst). The folders of runs compact_3, compact_6 to
+    compact_10 and compact_12 were removed once their figures had been
+    read, so their area and cells are not given; compact_1's folder now holds compact_14, and its cells
+    are sign-off's count. compact_record is the whole sign-off of run
+    compact_14's layout, which ``make compact-final`` rebuilds, and wrote
+    its record, and release_1_6 the clean-checkout release run that
+    repeated it.
 
 The first three runs have 24 lag columns and the others 31, the RTL's
 present value.
@@ -204,3 +234,11 @@ block's are sign-off's on extracted parasitics.
   checkout of commit 7448f14, which built releases 1.0 to 1.5, compared the
   DEFs of 1.0 to 1.4 with their records and signed off all six, with the
   checks of this release seen to fail.
+- ``release_1_6.rst``: ``make signoff`` under the release bars from a clean
+  checkout of commit effa93e, which built releases 1.0 to 1.6, compared the
+  DEFs of 1.0 to 1.5 with their records and signed off all seven.
+- ``compact.rst``: release 1.5's layout by region, the fourteen layouts of
+  release 1.6 with what each decided (the scan enable's tree, the
+  pass-through and scan inputs' hold), the release's layout beside release
+  1.5's with its density by region, and the checks written for it seen to
+  fail; the split of run compact_record's power is ``power_triage_1_6.txt``.

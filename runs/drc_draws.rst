@@ -135,3 +135,43 @@ windows are unchecked. The sixteenth class of seeds 3 and 4 is GATE.S.1,
 which sign-off counts among the rules that stock blocks break too: 33
 markers at x 178.1 um, y 113.4 um, at the north edge of the core, and 11 at
 x 84.5 um, y 103.4 um, north of sample bank 3's halo.
+
+6. Release 1.6
+==============
+
+On release 1.6's layout (runs compact_14 and compact_record, one routed
+DEF), run compact_record took the default draw, and four further draws ran
+with four threads each::
+
+   signoff run signoff/genk_ae_112g_compact.toml --only drc --seed N -j 4 --out build/signoff/compact_drc_seedN
+
+The compact die has 242 windows (22 across and 11 up), and each draw cuts
+49. Each draw passed, with no marker beyond the classes that stock blocks
+break too, as listed in the following table (windows counted with
+scripts/drc_windows.py ``--die 216.54 108.27 --grid 22 11``).
+
+==================  =======  ===========  =======================  ============
+Draw                Windows  New windows  Stock markers (classes)  Other markers
+==================  =======  ===========  =======================  ============
+Default (seed 0)    49       49           41,501 (14)              0
+Seed 2              49       33           37,568 (15)              0
+Seed 3              49       27           39,553 (15)              0
+Seed 4              49       12           40,158 (15)              0
+Seed 5              49       11           39,415 (14)              0
+All five            132      132          n/a                      0
+==================  =======  ===========  =======================  ============
+
+The five draws saw 132 of the layout's 242 windows (55%). The other 110
+windows are unchecked. The fifteenth class is GATE.S.1 in seeds 2 and 4 (seed 2:
+99 markers at x 49 to 55 um, y 103 to 104 um, north of the sample banks'
+halos, and at x 149 to 157 um, y 107 um, at the north edge of the core;
+seed 4: 11 at x 84.5 um, y 103.5 um) and GATE.ACTIVE.S.4
+in seed 3 (one marker at x 104.6 um, y 14.1 um); sign-off counts both among
+the rules that stock blocks break too.
+
+A window of seed 2 at the die's west edge over sample bank 0 had no cut
+layer between 8 and 16 um, which the window count took for the window's
+own: each layer was clipped by the edge below 8 um or kept whole.
+scripts/drc_windows.py now falls back to the layers between 4 and 16 um
+for such a window; the counts of the earlier sections are unchanged by it
+(run power_drc_seed2 still reads 56 windows).
