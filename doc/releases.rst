@@ -183,7 +183,8 @@ check (15 of 15 items). The views check passed 119 of 119, with the LEF's
 size equal to the die and every one of the 1,090 signal pins on release
 1.0's side, in its order and on its layer. The checks written for the
 release were each seen to fail on a bad input (runs/compact.rst, section
-5).
+5). CI from a fresh clone in a bare environment passed 32 of 32 checks in
+468 s with the release's shell (run ci_compact, runs/ci_compact.rst).
 
 2.5 Open items
 --------------

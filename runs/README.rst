@@ -237,6 +237,8 @@ block's are sign-off's on extracted parasitics.
 - ``release_1_6.rst``: ``make signoff`` under the release bars from a clean
   checkout of commit effa93e, which built releases 1.0 to 1.6, compared the
   DEFs of 1.0 to 1.5 with their records and signed off all seven.
+- ``ci_compact.rst``: CI with release 1.6's checks in one more shell, from
+  a fresh clone in a bare environment, with each shell's time.
 - ``compact.rst``: release 1.5's layout by region, the fourteen layouts of
   release 1.6 with what each decided (the scan enable's tree, the
   pass-through and scan inputs' hold), the release's layout beside release
