@@ -56,3 +56,12 @@ printed these lines::
 
 The netlist comparison takes no time of its own, since both netlists were
 synthesized by the sides before it.
+
+3. Again on the CI record
+=========================
+
+Run ci_compact_2 repeated ``.ci/run`` in the same way on a fresh clone of
+commit 1c435b3, which holds the record of run ci_compact. It ended with
+"32 passed, 0 failed" and status 0 in 445 s (7 min 25 s), with release
+1.4's shell again the last to finish (main 395 s; from 238 s, grade 174 s,
+spare 179 s, power 175 s, compact 178 s, pause 207 s and power_fn 182 s).
