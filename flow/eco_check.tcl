@@ -56,13 +56,29 @@ if {[info exists ::env(ECO_CHECK_CELLS)]} {
 # Antennas and routing faults
 # ---------------------------------------------------------------------------
 
+# The router's fault report is empty when there is none; each fault is a
+# "violation type:" line with its "srcs:" and "bbox =" lines below it. Any
+# other line stops the step, since the count could not be read.
+proc count_faults {file} {
+  set report [open $file]
+  set faults 0
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^violation type: } $line]} {
+      incr faults
+    } elseif {[string trim $line] ne "" && ![regexp {^\s+(srcs:|bbox = )} $line]} {
+      close $report
+      utl::error FLW 989 "Unread line in $file: $line"
+    }
+  }
+  close $report
+  return $faults
+}
+
 # Needed once, so only where a report is named
 if {[info exists ::env(ECO_CHECK_DRC)]} {
   set antennas [check_antennas -report_file $::env(ECO_CHECK_DRC).antennas]
   detailed_route -check_only -output_drc $::env(ECO_CHECK_DRC)
-  set drc [open $::env(ECO_CHECK_DRC)]
-  set faults [regexp -all -line {^violation type:} [read $drc]]
-  close $drc
+  set faults [count_faults $::env(ECO_CHECK_DRC)]
   puts $report "antenna_violations $antennas"
   puts $report "routing_violations $faults"
 }

@@ -108,7 +108,9 @@ set cells [llength [$block getInsts]]
 # Held nets in the way
 # ---------------------------------------------------------------------------
 
-# Violations of a router report, each as {type nets box}, the box in DBU
+# Violations of a router report, each as {type nets box}, the box in DBU; the
+# report is empty when there is none, and a line of no known form stops the
+# step, since the count could not be read
 proc read_violations {file} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set violations {}
@@ -126,6 +128,9 @@ proc read_violations {file} {
       lset violations end 1 $nets
     } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
       lset violations end 2 [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+    } elseif {[string trim $line] ne ""} {
+      close $report
+      utl::error FLW 989 "Unread line in $file: $line"
     }
   }
   close $report

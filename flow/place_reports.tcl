@@ -37,14 +37,41 @@ report_design_area > $reports/place_area.txt
 
 set checks [open $reports/ci_checks.txt w]
 
-# unconstrained endpoints
+# unconstrained endpoints: the verbose report states their count ("There is
+# 1 unconstrained endpoint." or "There are N unconstrained endpoints.") and
+# lists each, indented, below it; with none it is empty. The count is the
+# endpoints listed, and only when it equals the stated count and no other
+# line stands in the report; any other text is written as "unread", which
+# fails the check.
+proc count_unconstrained {text} {
+  set stated ""
+  set listed 0
+  set unread 0
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {$stated eq "" && $listed == 0 &&
+        [regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> stated]} {
+      continue
+    }
+    if {$stated ne "" && [regexp {^\s+\S+$} $line]} {
+      incr listed
+      continue
+    }
+    puts "unconstrained endpoints: unread line: $line"
+    incr unread
+  }
+  if {$unread || ($stated eq "" ? $listed != 0 : $listed != $stated)} {
+    puts "unconstrained endpoints: stated [expr {$stated eq "" ? "none" : $stated}], listed $listed, unread lines $unread"
+    return unread
+  }
+  return $listed
+}
+
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints }
 set report [open $reports/place_unconstrained.txt w]
 puts $report $setup_text
 close $report
-set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $setup_text -> unconstrained
-puts $checks "unconstrained_endpoints $unconstrained"
+puts $checks "unconstrained_endpoints [count_unconstrained $setup_text]"
 
 # illegal macros: unplaced, outside the core, overlapping, or off the grid
 set core    [$block getCoreArea]

@@ -421,12 +421,27 @@ def check_slices(checks, design, sites_path):
                   % (count, SLICE_DISTANCE_MOST, len(far), ", ".join(far[:3])))
 
 
+# Counts that the placement step writes, each on a line of its own
+CI_COUNTS = ("unconstrained_endpoints", "illegal_macros", "unconnected_supply")
+
+
 def check_ci(checks, report_path, unmatched):
+    """Each count must be present once, as a number, and 0; a line of another
+    form, a missing count or a value that is not a number fails."""
+    counts = {}
     with open(report_path) as report:
-        for line in report:
-            key, value = line.split()
-            checks.expect(int(value) == 0, "%s: %s" % (key.replace("_", " "), value))
-    checks.expect(unmatched == 0, "constraints that match nothing: %d" % unmatched)
+        for number, line in enumerate(report, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2 or words[0] not in CI_COUNTS or words[0] in counts:
+                checks.expect(False, "%s line %d unread: %s" % (report_path, number, line.strip()))
+                continue
+            counts[words[0]] = words[1]
+    for key in CI_COUNTS:
+        value = counts.get(key, "missing")
+        checks.expect(value.isdigit() and int(value) == 0, "%s: %s" % (key.replace("_", " "), value))
+    checks.expect(unmatched.isdigit() and int(unmatched) == 0, "constraints that match nothing: %s" % unmatched)
 
 
 def read_config(path):
@@ -446,7 +461,8 @@ def main():
     parser.add_argument("--config", help="the layout's config.mk")
     parser.add_argument("--sites", help="slice-placement sites")
     parser.add_argument("--ci-report", help="counts written by the placement step")
-    parser.add_argument("--unmatched", type=int, default=0)
+    parser.add_argument("--unmatched", default="missing",
+                        help="count of constraint lines that named nothing, with --ci-report")
     parser.add_argument("--spares", help="placed or routed DEF whose spare cells add to the floorplan's utilization")
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="centre of the utilization band, as a fraction (default %.2f)" % UTILIZATION)
