@@ -68,8 +68,10 @@ picture_script = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(1) > $(2
 # $(call unmatched_constraints,LOGS..): count of constraint lines that named
 # nothing, from synthesis (SDC-002) and from the layout steps (STA-0366 port,
 # STA-0349 instance, STA-0363 pin, STA-0361 net, STA-0351 clock, STA-0471 and
-# STA-0473 exceptions left empty)
-unmatched_constraints = cat $(1) 2>/dev/null | grep -c -E 'SDC-002|STA-0(349|351|361|363|366|471|473)' || true
+# STA-0473 exceptions left empty); "unread" in place of a count when a log
+# can't be read
+unmatched_constraints = if cat $(1) > /dev/null; then cat $(1) | grep -c -E 'SDC-002|STA-0(349|351|361|363|366|471|473)' || true; \
+  else echo unread; fi
 
 # ---------------------------------------------------------------------------
 # Equivalence
