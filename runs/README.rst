@@ -239,6 +239,10 @@ block's are sign-off's on extracted parasitics.
   DEFs of 1.0 to 1.5 with their records and signed off all seven.
 - ``ci_compact.rst``: CI with release 1.6's checks in one more shell, from
   a fresh clone in a bare environment, with each shell's time.
+- ``interface_bounds.rst``: the testbench's throughput and latency figures
+  over ``REQ_LEAD``, the lane side's answer time and ``LAGS``, and with one
+  or two lanes scheduled, on releases 1.0 and 1.5 (cases from
+  ``interface_bounds.py``).
 - ``compact.rst``: release 1.5's layout by region, the fourteen layouts of
   release 1.6 with what each decided (the scan enable's tree, the
   pass-through and scan inputs' hold), the release's layout beside release
