@@ -82,9 +82,16 @@ In release 1.4 and later, a lane that ``CTRL.pause_clamped`` pauses counts as
 not set (section 5.2).
 
 ``cap_req`` and ``cap_req_lane`` stay unchanged until a matching ``cap_first``
-is accepted or the request times out. The lane side answers each request with
-exactly one burst. It may take any time to answer, and it may leave gaps
-between the words of a burst.
+is accepted or the request times out. ``cap_req`` is still 1 at the edge after
+the one that samples the accepted ``cap_first``, and 0 from the next. The lane
+side answers each request with exactly one burst. It may take any time to
+answer, and it may leave gaps between the words of a burst.
+
+With the lane side's ``cap_first`` sampled D + 1 edges after ``cap_req``
+rises, bursts are analysed back to back when ``REQ_LEAD`` is at least D + 12,
+and the last tap transfer follows the last capture word within 1,100 cycles
+when ``REQ_LEAD`` is at most D + 387 (``LAGS`` = 31; D + 477 with ``LAGS`` =
+16).
 
 A request times out when no matching ``cap_first`` has been accepted
 ``TIMEOUT`` cycles after ``cap_req`` rose. ``cap_req`` then falls for at least
@@ -98,9 +105,9 @@ request in the same way, without counting it.
 A burst is 512 words of one lane. A word is sampled when ``cap_valid`` is 1. It
 is accepted in exactly two cases.
 
-1. ``cap_first`` is 1, ``cap_req`` was 1 at the same edge and ``cap_lane``
-   equals ``cap_req_lane``. The word is word 0 of a new burst, and the request
-   is taken.
+1. No burst is open, ``cap_first`` is 1, ``cap_req`` was 1 at the same edge and
+   ``cap_lane`` equals ``cap_req_lane``. The word is word 0 of a new burst, and
+   the request is taken.
 2. A burst is open, ``cap_first`` is 0 and ``cap_lane`` equals the burst's
    lane. The word is the next word of the burst.
 
@@ -118,7 +125,8 @@ An open burst is dropped, and ``DROP_BURSTS`` counts one, in two cases:
 
 - a ``cap_first`` is sampled while it is open (the ``cap_first`` word is itself
   dropped and counted in ``DROP_WORDS``);
-- no word of it has been accepted for ``TIMEOUT`` cycles.
+- no word of it has been accepted for ``TIMEOUT`` cycles (a word sampled at
+  the ``TIMEOUT``-th edge after the last accepted one is still accepted).
 
 A dropped burst leaves no trace. Its half is freed, any partial sums are
 cleared, and no state, tap transfer or metric comes from it. Words of it that
@@ -140,8 +148,8 @@ correction, which the lane subtracts.
 rising edge of ``clk``, which completes the transfer. The lane side may hold
 ``tap_ready`` low for any time. The engine then waits. When the tap port has
 been held for longer than a burst, the next burst's analysis completes and its
-results wait, and the engine requests no further burst until the results can
-move on. No burst is lost.
+results wait, and, with ``REQ_LEAD`` below 1,024, the engine requests no
+further burst until the results can move on. No burst is lost.
 
 5. Register map
 ===============
@@ -171,7 +179,8 @@ Address  Name          Access        Fields                                     
 0x018    DROP_WORDS    RO, W clears  [15:0] dropped words, saturating                     0x00000000
 0x01C    DROP_BURSTS   RO, W clears  [15:0] dropped bursts, saturating                    0x00000000
 0x020    REQ_TIMEOUTS  RO, W clears  [15:0] timed-out requests, saturating                0x00000000
-0x024    BURSTS_DONE   RO, W clears  [31:0] bursts whose update finished, wrapping        0x00000000
+0x024    BURSTS_DONE   RO, W clears  [31:0] bursts whose update finished, an empty        0x00000000
+                                     mask included, wrapping
 0x028    COEF_ADDR     RW            [7:0] store address {lane, index}                    0x00000000
 0x02C    COEF_DATA     RW            state at COEF_ADDR, section 5.3                      none
 0x030    SATURATED     RO, W1C       [7:0] bit L: a state of lane L was clamped           0x00000000
@@ -189,15 +198,16 @@ Address  Name          Access        Fields                                     
 
 Writes to RW registers take effect on the bytes whose ``pstrb`` bit is set. A
 write of any value to a counter clears it. A write to a read-only register
-other than a counter or ``SATURATED`` has no effect and ends OKAY. An access
-to an address that the table does not list ends with PSLVERR, read data 0 and
-no effect. ``pprot`` is ignored. Configuration changes take effect for
-requests and updates that start after the write completes. A lane's mask is
-sampled when its update starts, and the steps as each state is processed, so
-a step written while an update is running may or may not apply to that
-update. A write that clears a counter wins against an event in the same
-cycle. ``STATUS.3`` falls at the update's last store write, before its last
-tap transfer is accepted.
+other than a counter or ``SATURATED`` has no effect and ends OKAY. An access to
+an address that the table does not list ends with PSLVERR, read data 0 and no
+effect. ``pprot`` is ignored. Configuration changes take effect for requests
+and updates that start after the write completes. A ``TIMEOUT`` written while a
+burst is open applies from its next accepted word. A lane's mask is sampled
+when its update starts, and the steps as each state is processed, so a step
+written while an update is running may or may not apply to that update. A write
+that clears a counter wins against an event in the same cycle. ``STATUS.3``
+falls at the update's last store write, before its last tap transfer is
+accepted.
 
 The metric register of a lane is written when a burst of that lane completes
 its analysis, before the burst's tap transfers.
@@ -266,16 +276,24 @@ enables, the cursors (indices 4 to 6) included, before it sets
 ===========
 
 The port is an APB4 slave with 12 address bits. Every access is forwarded to
-the register file in the core domain and takes, besides any store wait, four
-to five ``pclk`` cycles in its access phase. PREADY is high in the last cycle
-of the access phase only. PRDATA is 0 on writes and on errors. An access whose
-setup phase fell in the last cycles of an APB reset, so that only its access
-phase is seen, is served as if it had started then.
+the register file in the core domain and takes, besides any store wait, four to
+five ``pclk`` cycles in its access phase, one to five when a core reset refuses
+it (section 7.1), and up to six when its setup phase is in the first ``pclk``
+cycle after ``presetn`` rises (section 7.3). PREADY is high in the last cycle
+of the access phase only. ``pclk`` may stop between accesses. PRDATA is 0 on
+writes and on errors. An access whose setup phase fell in the last cycles of an
+APB reset, so that only its access phase is seen, is served as if it had
+started then.
 
 7. Resets
 =========
 
-Each domain can be reset alone. The outcome is as follows.
+Each domain can be reset alone. A reset acts on a clock edge: the APB
+outputs are 0 after the third ``pclk`` edge after ``presetn`` falls, and the
+core domain is in reset after the fourth ``clk`` edge after ``rst_n`` falls.
+Until then each domain works on. Each reset pin must stay low for at least
+two rising edges of its own clock, with that clock running. The outcome is as
+follows.
 
 7.1 Core reset
 --------------
@@ -298,21 +316,23 @@ While the core domain is in reset, and for at least 16 ``clk`` cycles after
 - the pass-through keeps running with its two-cycle latency, because it has
   no reset.
 
+An access that the core side finished before its reset acted may end OKAY, and
+a store write that ends with PSLVERR at a core reset may have taken effect.
 After the reset, the core side takes an APB request only after it has seen the
 request low, so no access from before the reset is completed twice.
 
 7.2 APB reset
 -------------
 
-While ``presetn`` is low, the APB outputs are PREADY 0, PSLVERR 0 and PRDATA 0.
-An access that the core side is serving when it sees the synchronized APB reset
-is dropped without acknowledgement. A write may or may not have taken effect,
-and a store access that was waiting behind an update is dropped. After the
-reset the core side takes requests only from idle, so the first access after
-``presetn`` rises completes normally and is never answered by an acknowledge of
-an older access. The core domain and the pass-through keep running, and
-``SATURATED`` keeps its bits (release 1.1 and later), as ``CTRL`` keeps
-``pause_clamped`` (release 1.4 and later).
+From then until ``presetn`` rises, the APB outputs are PREADY 0, PSLVERR 0 and
+PRDATA 0. An access that the core side is serving when it sees the synchronized
+APB reset is dropped without acknowledgement. A write may or may not have taken
+effect, and a store access that was waiting behind an update is dropped. After
+the reset the core side takes requests only from idle, so the first access
+after ``presetn`` rises completes normally and is never answered by an
+acknowledge of an older access. The core domain and the pass-through keep
+running, and ``SATURATED`` keeps its bits (release 1.1 and later), as ``CTRL``
+keeps ``pause_clamped`` (release 1.4 and later).
 
 7.3 First access after a reset
 ------------------------------
@@ -387,9 +407,9 @@ Clamped state of lane L and APB write that clears   the bit stays set if the wri
 Clamped state of lane L and APB read of             a read that completes before the launch edge returns bit L as
 ``SATURATED`` (release 1.1 and later)               it was; one that starts after the accepting edge returns it
                                                     set; between these, either
-Clamped state of lane L and the next request, with  a request decided before the launch edge may still go to lane
-``pause_clamped`` at 1 (release 1.4 and later)      L; from that edge on, lane L is not requested until its bit
-                                                    or ``pause_clamped`` is cleared
+Clamped state of lane L and the next request, with  a request whose ``cap_req`` rises at the launch edge or
+``pause_clamped`` at 1 (release 1.4 and later)      earlier may still go to lane L; one that rises later does
+                                                    not, until its bit or ``pause_clamped`` is cleared
 APB write that clears bit L of ``SATURATED`` or     a request decided after the write takes effect in the core
 ``pause_clamped``, and the next request (release    domain may go to lane L; one raised before the write starts
 1.4 and later)                                      does not

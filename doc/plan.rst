@@ -213,7 +213,9 @@ The store is shared by three requesters in fixed priority order.
    waits while a burst of lane ``L`` has not yet been copied to the snapshot,
    or while the update of lane ``L`` has not yet passed index 6. A burst of the
    lane just analyzed therefore uses its updated cursors, at the cost of a
-   short wait before its analysis.
+   short wait before its analysis. The wait is 59 cycles with every mask bit
+   set and ``tap_ready`` high, so a lane scheduled alone is analyzed every
+   1,083 cycles (run interface_bounds).
 3. APB accesses through the register file. An access to a state of the lane
    under update waits until that update's last write, so no APB write is lost.
    The wait is bounded at 2,048 ``clk`` cycles, after which the access ends
@@ -350,8 +352,11 @@ the next burst's words arrive while the current one ends and its first beat
 follows the current one's last. Eight lanes then take 8 x 1,024 = 8,192
 cycles a round, against the limit of 8,800. The update of one lane takes about
 six cycles a state, 32 states with ``LAGS`` = 31, so a burst's last tap leaves
-about 1,024 - 512 + 10 + 195, or about 720 cycles after its last capture word,
-against the limit of 1,100. The workload run measures 777 cycles.
+about 713 + ``REQ_LEAD`` - D cycles after its last capture word (run
+interface_bounds), with the lane side's ``cap_first`` sampled D + 1 edges after
+``cap_req`` rises, against the limit of 1,100; section 3.1 of the interface
+specification gives the band of ``REQ_LEAD`` in which both limits hold. The
+workload run, at the reset value of 64 with D = 0, measures 777 cycles.
 
 8. Floorplan
 ============
