@@ -239,6 +239,10 @@ block's are sign-off's on extracted parasitics.
   DEFs of 1.0 to 1.5 with their records and signed off all seven.
 - ``ci_compact.rst``: CI with release 1.6's checks in one more shell, from
   a fresh clone in a bare environment, with each shell's time.
+- ``placement_gate.rst``: the flow through placement with one endpoint left
+  unconstrained (runs gate_pt_out and gate_cap_req), before and after the
+  placement step's count read both of the timer's forms, the counts on bad
+  inputs, and the layouts rebuilt to their sums after the change.
 - ``interface_bounds.rst``: the testbench's throughput and latency figures
   over ``REQ_LEAD``, the lane side's answer time and ``LAGS``, and with one
   or two lanes scheduled, on releases 1.0 and 1.5 (cases from
