@@ -243,6 +243,8 @@ block's are sign-off's on extracted parasitics.
   unconstrained (runs gate_pt_out and gate_cap_req), before and after the
   placement step's count read both of the timer's forms, the counts on bad
   inputs, and the layouts rebuilt to their sums after the change.
+- ``ci_gate.rst``: CI with the placement gate's counts, from a fresh clone
+  in a bare environment, with each shell's time.
 - ``interface_bounds.rst``: the testbench's throughput and latency figures
   over ``REQ_LEAD``, the lane side's answer time and ``LAGS``, and with one
   or two lanes scheduled, on releases 1.0 and 1.5 (cases from
