@@ -82,10 +82,11 @@ In release 1.4 and later, a lane that ``CTRL.pause_clamped`` pauses counts as
 not set (section 5.2).
 
 ``cap_req`` and ``cap_req_lane`` stay unchanged until a matching ``cap_first``
-is accepted or the request times out. ``cap_req`` is still 1 at the edge after
-the one that samples the accepted ``cap_first``, and 0 from the next. The lane
-side answers each request with exactly one burst. It may take any time to
-answer, and it may leave gaps between the words of a burst.
+is accepted or the request times out. ``cap_req`` is 0 from the second edge
+after the one that samples the accepted ``cap_first``. At the first it is
+still 1, unless the request times out or is withdrawn at that sampling edge
+(section 10). The lane side answers each request with exactly one burst. It may
+take any time to answer, and it may leave gaps between the words of a burst.
 
 With the lane side's ``cap_first`` sampled D + 1 edges after ``cap_req``
 rises, bursts are analysed back to back when ``REQ_LEAD`` is at least D + 12,
