@@ -342,8 +342,8 @@ An APB access whose setup phase is in the first ``pclk`` cycle after
 ``presetn`` rises completes normally. An access in the first ``pclk`` cycle
 after the core reset has been released and seen by the APB side completes
 normally too. An access that the APB side makes before it sees the core reset
-released ends with PSLVERR, so the first one or two accesses after ``rst_n``
-rises can end with PSLVERR while the release crosses into the APB domain.
+released ends with PSLVERR, so up to three accesses after ``rst_n`` rises can
+end with PSLVERR while the release crosses into the APB domain.
 
 8. Pass-through
 ===============
